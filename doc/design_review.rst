@@ -1,0 +1,170 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ===========================================================================
+
+==========================
+eq_slice design review
+==========================
+
+1 Method
+========
+
+The plan was reviewed before any design work, against the requirements alone,
+by working concrete cases through it: ordinary operation, limits, errors, mode
+changes, resets of each domain and the timing, area and power budgets. Each
+fault below was shown with a failing case, and the plan was fixed before the
+RTL was written. A second reading of the plan added the cases R2-1 to R2-5. The
+last column names the testbench run, model check or flow run that covers the
+fault. Testbench runs are named by their ``+test`` argument.
+
+2 Findings
+==========
+
+The findings, their severity and their fixes are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - One 50G block and then a long gap. With the whole pipeline moving only
+       on valid beats, step 63 is never taken, no decision leaves, and busy
+       stays 1, so every later configuration write gets ERROR.
+     - high
+     - Only the delay lines shift on beats. Every later stage moves on every
+       cycle with a valid bit, so a block drains a fixed latency after its
+       last beat.
+     - ``modechange`` (one block and a long gap in each mode, then a mode
+       change); ``workload`` and ``sustained10g`` end on a gap.
+   * - DR-2
+     - A write in flight and a 1 ns ``rst_n`` pulse that falls between two
+       ``hclk`` edges. The fabric side never sees the reset, the core waits
+       for the request to fall and the fabric side for an acknowledge, and
+       HREADYOUT stays low until ``hresetn``.
+     - high
+     - A core reset flag with its own four-phase handshake, a sticky STATUS
+       bit, and STATUS served on the fabric side.
+     - ``core_reset`` (1 ns pulses at several phases of a write and of a
+       read).
+   * - DR-3
+     - ``hresetn`` rises, the master issues a write in the next cycle, and a
+       fabric reset synchronizer still holds the slave in reset, so the write
+       is lost with OKAY.
+     - high
+     - ``hresetn`` is released on an ``hclk`` edge and used directly as a
+       synchronous reset, timed with the AHB budget.
+     - ``fabric_reset`` (write in the first cycle after release, read back).
+   * - DR-4
+     - ``hresetn`` clears the held address and data while the core is still
+       capturing them, so the core executes a wrong write. The mirror case
+       returns zero read data with OKAY after a core reset.
+     - medium
+     - Held address, data and response have no reset, and the fabric's
+       acknowledge synchronizer is not cleared by ``hresetn``.
+     - ``fabric_reset`` and ``core_reset`` (resets swept across the phases of
+       an access, every register read back).
+   * - DR-5
+     - At 50G, run is cleared during a block and set again at beat 40, and a
+       start at beat 45 falls in the tap load. If the start is dropped, the old
+       block takes beats of the new one under its own tag.
+     - medium
+     - A start always ends an open block. Run and the tap load only decide
+       whether the new block opens. Setting run while busy does no tap load.
+     - ``runctl``.
+   * - DR-6
+     - At 10G with 11 taps, the FFE output is free of cleared samples only
+       from index 23, but a payload from step 8 uses outputs 16 and 17.
+     - medium
+     - The first payload step P is set per mode in PAYLOAD, with reset values
+       derived from the FFE fill.
+     - ``check_payload`` model check (fails on P = 11 at 10G);
+       ``payload10g``.
+   * - DR-7
+     - Coefficient 3 spans two AHB words of a memory without a write mask, so
+       writing one half overwrites coefficients of the other.
+     - low
+     - Three coefficients in each 32-bit half, and a read-modify-write of the
+       64-bit word for each AHB write.
+     - ``coef`` (halves in both orders, read back, block run).
+   * - DR-8
+     - The map's LEVELS window and counter addresses did not match their
+       contents, so OKAY and ERROR could not be told apart at 0x01C and 0x120
+       to 0x13C.
+     - medium
+     - LEVELS at 0x100 to 0x11C, counters at 0x010 to 0x018, every other
+       address ERROR.
+     - ``regs`` (each hole, LEVELS filled and read back).
+   * - DR-9
+     - FFE_TAPS and the outline were fixed from one synthesis. An outline cut at
+       11 taps starts near 59% if the tap count settles at 15.
+     - medium
+     - The candidate tap counts are synthesized, FFE_TAPS is chosen with the
+       placed-to-synthesized ratio of one trial placement, and the outline is
+       derived from the netlist at that count.
+     - Run record of the tap count choice (runs/).
+   * - DR-10
+     - 3% of 0.63 V is 18.9 mV, and a drop of 18.95 mV would have met a
+       rounded 19 mV budget.
+     - low
+     - The budget is 18.9 mV, and the limit is 3%.
+     - Sign-off ir check at the slow corner.
+   * - R2-1
+     - A register read is in flight, ``hresetn`` pulses, and the first new
+       access (a memory read) finds the acknowledge synchronizer low and
+       starts. The old acknowledge then arrives and is taken as the new
+       access's answer, with the old register's data.
+     - high
+     - ``hresetn`` does not clear the request flop or the handshake state. An
+       access in progress completes on the handshake and its result is
+       discarded, and a new transfer waits until the handshake is idle.
+     - ``fabric_reset`` (read, one-cycle ``hresetn``, read of another
+       register).
+   * - R2-2
+     - The core reset is asserted asynchronously but feeds synchronous resets.
+       It reaches a memory's address flops before a clock edge and its write
+       enable after it, so a write lands on word 0.
+     - medium
+     - The reset synchronizer's output passes through two ordinary ``clk``
+       flops, so assertion and release are both synchronous. Short pulses are
+       still caught by the synchronizer's asynchronous clear.
+     - Timed by the sign-off timing check (the reset tree is a synchronous
+       path); ``core_reset`` checks memory contents after resets.
+   * - R2-3
+     - A 1 ns core reset just after an ``hclk`` edge. The fabric side starts a
+       CTRL write before it sees the flag, the core accepts it, and the fabric
+       side then answers ERROR, although run was set.
+     - high
+     - The core accepts no request while its reset flag is set. The flag
+       clears only after the fabric side has acknowledged it with no request
+       pending.
+     - ``core_reset`` (CTRL write after a short pulse, read back).
+   * - R2-4
+     - A CTRL write while busy with run = 1 and a new mode has two readings:
+       ERROR, or run written and mode ignored with OKAY.
+     - medium
+     - A CTRL write while busy gets ERROR and changes nothing if its mode or
+       profile differs from the current value. Otherwise run is written and
+       the response is OKAY.
+     - ``modechange``.
+   * - R2-5
+     - The sticky core-reset bit is set at every power-up and has no defined
+       way to clear.
+     - low
+     - The bit is write-one-to-clear at any time, and a new reset flag wins
+       over a clear in the same cycle. It reads 1 after power-up.
+     - ``core_reset`` (read, clear, read).
+
+3 Cases that held
+=================
+
+The trellis, level indexing and traceback numbering, the metric spread bound
+(381 against 512), the multiplier and squarer counts, the survivor bank
+timing, the double reversal buffer, the pin counts per edge, the macro
+orientations, the port budgets and an estimate of about 820 ps for the state
+metric loop at the slow corner were worked through and held.
