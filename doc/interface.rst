@@ -213,8 +213,10 @@ It falls 4 cycles after the last decision beat has left, measured at the
 ------------
 
 Writing CTRL with run = 1 while STATUS.busy is 0 starts a tap load. The tap
-registers are loaded from words 0 to T-1 of the tap memory at {mode, profile},
-and the load ends at most 16 core cycles after the write is executed. STATUS.taps
+registers are loaded from the words of the tap memory at {mode, profile} that
+hold taps 0 to T-1 in 50G mode and taps 0 to 2T-1 in 10G mode, and the load
+ends at most 16 core cycles after the write is executed. In 50G mode taps T
+to 2T-1 are not used. STATUS.taps
 is 0 from the start of a load to its end, and 1 after it. Writing run = 1
 while STATUS.busy is 1 starts no load, because the mode, profile and memories
 cannot have changed.

@@ -1,0 +1,1927 @@
+// ===========================================================================
+// eq_slice_tb.sv : self-checking top-level testbench of eq_slice
+// ===========================================================================
+
+`timescale 1ns / 1ps
+
+module eq_slice_tb;
+
+  // ===========================================================================
+  // Constants
+  // ===========================================================================
+
+  localparam int          SCRIPT_DEPTH = 1 << 17;
+  localparam int          EXPECT_DEPTH = 1 << 15;
+  localparam logic [31:0] EXPECT_END   = 32'h8000_0000;
+  localparam logic [63:0] SCRIPT_FILL  = 64'hE5E5_E5E5_E5E5_E5E5;
+
+  localparam logic [11:0] CTRL     = 12'h000;
+  localparam logic [11:0] STATUS   = 12'h004;
+  localparam logic [11:0] BM_SHIFT = 12'h008;
+  localparam logic [11:0] PAYLOAD  = 12'h00C;
+  localparam logic [11:0] OPENED   = 12'h010;
+  localparam logic [11:0] ABORTED  = 12'h014;
+  localparam logic [11:0] DROPPED  = 12'h018;
+  localparam logic [11:0] LEVELS   = 12'h100;
+  localparam logic [11:0] FE_COEF  = 12'h400;
+  localparam logic [11:0] FFE_TAPS = 12'h800;
+
+  localparam logic [31:0] BM_SHIFT_RESET = 32'h0000_0606;
+  localparam logic [31:0] PAYLOAD_RESET  = 32'h0000_0C08;
+
+  localparam int OKAY  = 0;
+  localparam int ERROR = 1;
+  localparam int ABORT = 2;
+
+  // Inputs change this long after a clock edge, as if from a flop, so that
+  // no flop of the design can see them on the edge itself
+  localparam real RELEASE_DELAY = 0.25;
+
+  localparam int AHB_TIMEOUT  = 1000;
+  localparam int FAIL_LIMIT   = 60;
+  localparam int REPORT_LIMIT = 20;
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+
+  logic clk     = 1'b0;
+  logic hclk    = 1'b0;
+  logic rst_n   = 1'b0;
+  logic hresetn = 1'b0;
+
+  real clk_period  = 1.25;
+  real hclk_period = 4.0;
+  real hclk_offset = 0.9;
+
+  longint clk_cycle       = 0;
+  longint hclk_cycle      = 0;
+  logic   hresetn_at_edge = 1'b0;
+  int     fabric_resets   = 0;
+  longint fabric_release  = 0;
+
+  always @(posedge clk) begin
+    clk_cycle++;
+  end
+
+  always @(posedge hclk) begin
+    hclk_cycle++;
+    hresetn_at_edge = hresetn;
+    if (hresetn !== 1'b1) begin
+      abandoned      = 1'b0;
+      fabric_release = hclk_cycle;
+    end
+  end
+
+  // ===========================================================================
+  // Device under test
+  // ===========================================================================
+
+  logic        smp_valid  = 1'b0;
+  logic        smp_start  = 1'b0;
+  logic [15:0] smp_data   = '0;
+  logic [5:0]  phase      = '0;
+
+  logic        dec_valid;
+  logic [1:0]  dec_bits;
+  logic        dec_first;
+  logic        dec_last;
+  logic [7:0]  dec_tag;
+
+  logic        ahb_hsel   = 1'b0;
+  logic [11:0] ahb_haddr  = '0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize  = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic        ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+
+  logic        scan_en    = 1'b0;
+  logic        test_mode  = 1'b0;
+  logic [7:0]  scan_in    = '0;
+  logic [7:0]  scan_out;
+
+  logic        hready_hold = 1'b0;
+
+  // Single slave, so HREADY is the slave's own HREADYOUT
+  assign ahb_hready = ahb_hreadyout & ~hready_hold;
+
+  eq_slice dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .smp_valid     (smp_valid),
+    .smp_start     (smp_start),
+    .smp_data      (smp_data),
+    .phase         (phase),
+    .dec_valid     (dec_valid),
+    .dec_bits      (dec_bits),
+    .dec_first     (dec_first),
+    .dec_last      (dec_last),
+    .dec_tag       (dec_tag),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ===========================================================================
+  // Failures and the end of a run
+  // ===========================================================================
+
+  int fail_count = 0;
+
+  function automatic void fail(string message);
+    fail_count++;
+    $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed", fail_count);
+    end
+    $finish;
+  endtask
+
+  always @(fail_count) begin
+    if (fail_count >= FAIL_LIMIT) begin
+      $display("BENCH FAIL too many failures, run stopped");
+      finish_run();
+    end
+  end
+
+  // ===========================================================================
+  // Register shadows
+  // ===========================================================================
+
+  logic [31:0] shadow_ctrl;
+  logic [31:0] shadow_bm_shift;
+  logic [31:0] shadow_payload;
+  logic [31:0] shadow_levels [8];
+  logic [31:0] shadow_coef   [256];
+  bit          known_coef    [256];
+  logic [31:0] shadow_taps   [64];
+  bit          known_taps    [64];
+
+  // Set while STATUS has shown busy = 0 and run has not been set since
+  bit quiet = 1'b0;
+
+  function automatic logic [31:0] field_mask(logic [11:0] address);
+    if (address == CTRL)          return 32'h0000_0007;
+    if (address == BM_SHIFT)      return 32'h0000_0F0F;
+    if (address == PAYLOAD)       return 32'h0000_1F1F;
+    if (address >= FFE_TAPS)      return 32'h001F_FFFF;
+    return 32'hFFFF_FFFF;
+  endfunction
+
+  function automatic void shadow_core_reset();
+    shadow_ctrl     = '0;
+    shadow_bm_shift = BM_SHIFT_RESET;
+    shadow_payload  = PAYLOAD_RESET;
+    foreach (shadow_levels[i]) shadow_levels[i] = '0;
+    frame_reset();
+  endfunction
+
+  function automatic logic [31:0] shadow_value(logic [11:0] address);
+    if (address == CTRL)                            return shadow_ctrl;
+    if (address == BM_SHIFT)                        return shadow_bm_shift;
+    if (address == PAYLOAD)                         return shadow_payload;
+    if (address >= LEVELS && address < 12'h120)     return shadow_levels[3'((address - LEVELS) >> 2)];
+    if (address >= FE_COEF && address < FFE_TAPS)   return shadow_coef[8'((address - FE_COEF) >> 2)];
+    if (address >= FFE_TAPS && address < 12'h900)   return shadow_taps[6'((address - FFE_TAPS) >> 2)];
+    return '0;
+  endfunction
+
+  // Every write that gets OKAY lands here, whoever issued it
+  function automatic void shadow_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] value;
+    value = data & field_mask(address);
+    if (address == CTRL) begin
+      if (value[0] && !shadow_ctrl[0] && !frame_open) begin
+        load_end = clk_cycle + 16;
+      end
+      if (value[0]) begin
+        quiet = 1'b0;
+      end
+      shadow_ctrl = value;
+    end else if (address == BM_SHIFT) begin
+      shadow_bm_shift = value;
+    end else if (address == PAYLOAD) begin
+      shadow_payload = value;
+    end else if (address >= LEVELS && address < 12'h120) begin
+      shadow_levels[3'((address - LEVELS) >> 2)] = value;
+    end else if (address >= FE_COEF && address < FFE_TAPS) begin
+      shadow_coef[8'((address - FE_COEF) >> 2)] = value;
+      known_coef[8'((address - FE_COEF) >> 2)]  = 1'b1;
+    end else if (address >= FFE_TAPS && address < 12'h900) begin
+      shadow_taps[6'((address - FFE_TAPS) >> 2)] = value;
+      known_taps[6'((address - FFE_TAPS) >> 2)]  = 1'b1;
+    end
+  endfunction
+
+  // STATUS.busy lags the core and reads 0 for a few cycles after a fabric reset
+  function automatic void status_seen(logic [31:0] value);
+    if (value[31:4] != '0) begin
+      fail($sformatf("STATUS reads %08h, bits 31:4 must be 0", value));
+    end
+    if (!value[0] && !shadow_ctrl[0] && hclk_cycle > fabric_release + 5) begin
+      quiet = 1'b1;
+    end
+  endfunction
+
+  // ===========================================================================
+  // AHB-Lite master
+  // ===========================================================================
+
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+    logic [1:0]  trans;
+    bit          poll;
+    logic [31:0] mask;
+    logic [31:0] value;
+    int          resp;
+    logic [31:0] rdata;
+  } ahb_op_t;
+
+  ahb_op_t ops [$];
+
+  // Bus owner: 0 free, 1 main thread, 2 background traffic
+  int     bus_owner = 0;
+  longint data_phase_cycle = -1;
+  bit     abandoned = 1'b0;
+  int     ahb_wait_cycles;
+
+  function automatic ahb_op_t op_read(logic [11:0] address);
+    ahb_op_t o;
+    o.write   = 1'b0;
+    o.address = address;
+    o.wdata   = '0;
+    o.size    = 3'd2;
+    o.trans   = 2'b10;
+    o.poll    = 1'b0;
+    o.mask    = '0;
+    o.value   = '0;
+    o.resp    = ABORT;
+    o.rdata   = '0;
+    return o;
+  endfunction
+
+  function automatic ahb_op_t op_write(logic [11:0] address, logic [31:0] data);
+    ahb_op_t o;
+    o       = op_read(address);
+    o.write = 1'b1;
+    o.wdata = data;
+    return o;
+  endfunction
+
+  function automatic ahb_op_t op_poll(logic [11:0] address, logic [31:0] mask, logic [31:0] value);
+    ahb_op_t o;
+    o       = op_read(address);
+    o.poll  = 1'b1;
+    o.mask  = mask;
+    o.value = value;
+    return o;
+  endfunction
+
+  task automatic bus_take(int owner);
+    while (bus_owner != 0) begin
+      @(bus_owner);
+    end
+    bus_owner = owner;
+  endtask
+
+  task automatic bus_give();
+    bus_owner = 0;
+  endtask
+
+  function automatic void ahb_drive_idle();
+    ahb_hsel   = 1'($urandom);
+    ahb_haddr  = 12'($urandom);
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'($urandom);
+    ahb_hsize  = 3'($urandom);
+  endfunction
+
+  function automatic void ahb_drive_address(ahb_op_t o);
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = o.address;
+    ahb_htrans = o.trans;
+    ahb_hwrite = o.write;
+    ahb_hsize  = o.size;
+  endfunction
+
+  function automatic void ahb_completed(ahb_op_t o);
+    if (o.resp != OKAY) begin
+      return;
+    end
+    if (o.write && o.size == 3'd2) begin
+      shadow_write(o.address, o.wdata);
+    end else if (!o.write && o.address == STATUS) begin
+      status_seen(o.rdata);
+    end
+  endfunction
+
+  // Runs the queue ops back to back, pipelined as AHB allows. A poll entry is
+  // issued again in the cycle that its data arrives until the data matches,
+  // and the next entry then takes the address phase of that same cycle.
+  // Returns at the falling edge of the last data phase, or at the first
+  // falling edge that sees a fabric reset.
+  task automatic ahb_execute(longint poll_limit = 100000);
+    int     issue      = 0;
+    int     ap         = -1;
+    int     dp         = -1;
+    bit     blocked    = 1'b0;
+    bit     ready_now  = 1'b0;
+    bit     err_first  = 1'b0;
+    bit     done_now;
+    longint polls      = 0;
+    int     resets     = fabric_resets;
+
+    foreach (ops[i]) begin
+      ops[i].resp  = ABORT;
+      ops[i].rdata = '0;
+    end
+    ahb_wait_cycles = 0;
+    @(negedge hclk);
+
+    forever begin
+      // fabric reset ends the master's transfers too
+      if (fabric_resets != resets || hresetn !== 1'b1) begin
+        ahb_drive_idle();
+        ahb_hwdata = $urandom;
+        if (hresetn !== 1'b1 && hresetn_at_edge === 1'b1) begin
+          abandoned = 1'b1;
+        end
+        return;
+      end
+
+      // data phase of this cycle
+      done_now = 1'b0;
+      if (dp >= 0) begin
+        data_phase_cycle = hclk_cycle;
+        if (err_first) begin
+          if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1) begin
+            fail($sformatf("AHB %03h: second ERROR cycle has hreadyout %b hresp %b",
+                           ops[dp].address, ahb_hreadyout, ahb_hresp));
+          end
+          ops[dp].resp = ERROR;
+          done_now     = 1'b1;
+        end else if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0) begin
+          ops[dp].resp  = OKAY;
+          ops[dp].rdata = ahb_hrdata;
+          done_now      = 1'b1;
+          if (!ops[dp].write && $isunknown(ahb_hrdata) && ops[dp].address < FE_COEF) begin
+            fail($sformatf("AHB read %03h: hrdata is unknown", ops[dp].address));
+          end
+          ahb_completed(ops[dp]);
+        end else if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1) begin
+          err_first = 1'b1;
+        end else if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1) begin
+          fail($sformatf("AHB %03h: ERROR without its first cycle", ops[dp].address));
+          ops[dp].resp = ERROR;
+          done_now     = 1'b1;
+        end else if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0) begin
+          ahb_wait_cycles++;
+        end else begin
+          fail($sformatf("AHB %03h: hreadyout %b hresp %b", ops[dp].address, ahb_hreadyout, ahb_hresp));
+          ahb_wait_cycles++;
+        end
+      end else if (ap >= 0 && ahb_hready !== 1'b1) begin
+        ahb_wait_cycles++;
+      end
+      if (ahb_wait_cycles > AHB_TIMEOUT) begin
+        fail($sformatf("AHB %03h: no response in %0d hclk cycles, bus hung",
+                       ops[dp >= 0 ? dp : ap].address, AHB_TIMEOUT));
+        finish_run();
+      end
+
+      // address phase for the end of this cycle
+      if (ap < 0) begin
+        if (dp >= 0 && ops[dp].poll && blocked && done_now) begin
+          if (ops[dp].resp == OKAY && (ops[dp].rdata & ops[dp].mask) == ops[dp].value) begin
+            blocked = 1'b0;
+          end else if (ops[dp].resp == OKAY && polls < poll_limit) begin
+            polls++;
+            ap = dp;
+          end else begin
+            if (ops[dp].resp == OKAY) begin
+              fail($sformatf("AHB poll of %03h: %08h & %08h never reached %08h",
+                             ops[dp].address, ops[dp].rdata, ops[dp].mask, ops[dp].value));
+            end else begin
+              fail($sformatf("AHB poll of %03h: ERROR", ops[dp].address));
+            end
+            ops[dp].resp = ERROR;
+            ahb_drive_idle();
+            return;
+          end
+        end
+        if (ap < 0 && !blocked && issue < ops.size()) begin
+          ap = issue++;
+          if (ops[ap].poll) begin
+            blocked = 1'b1;
+          end
+        end
+        if (ap >= 0) begin
+          ahb_drive_address(ops[ap]);
+        end else begin
+          ahb_drive_idle();
+        end
+      end
+      ready_now = (ahb_hready === 1'b1);
+
+      if (issue >= ops.size() && ap < 0 && !blocked && (dp < 0 || done_now)) begin
+        return;
+      end
+
+      @(negedge hclk);
+      if (ready_now) begin
+        dp              = ap;
+        ap              = -1;
+        err_first       = 1'b0;
+        ahb_wait_cycles = 0;
+        if (dp >= 0 && ops[dp].write) begin
+          ahb_hwdata = ops[dp].wdata;
+        end else begin
+          ahb_hwdata = $urandom;
+        end
+        if (dp < 0) begin
+          ahb_drive_idle();
+        end
+      end else if (done_now) begin
+        dp = -1;
+      end
+    end
+  endtask
+
+  // Single accesses
+  task automatic ahb_single(ahb_op_t o, output int resp, output logic [31:0] rdata);
+    ops.delete();
+    ops.push_back(o);
+    ahb_execute();
+    resp  = ops[0].resp;
+    rdata = ops[0].rdata;
+  endtask
+
+  function automatic string access_name(bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  function automatic string resp_name(int resp);
+    if (resp == OKAY)  return "OKAY";
+    if (resp == ERROR) return "ERROR";
+    return "no response";
+  endfunction
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, int expect_resp = OKAY);
+    int          resp;
+    logic [31:0] rdata;
+    ahb_single(op_write(address, data), resp, rdata);
+    if (resp != expect_resp) begin
+      fail($sformatf("write %03h = %08h: %s, expected %s", address, data,
+                     resp_name(resp), resp_name(expect_resp)));
+    end
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output int resp, output logic [31:0] rdata);
+    ahb_single(op_read(address), resp, rdata);
+  endtask
+
+  task automatic reg_check(logic [11:0] address, logic [31:0] value, string what = "");
+    int          resp;
+    logic [31:0] rdata;
+    ahb_single(op_read(address), resp, rdata);
+    if (resp != OKAY) begin
+      fail($sformatf("%sread %03h: %s, expected OKAY", what, address, resp_name(resp)));
+    end else if (rdata !== value) begin
+      fail($sformatf("%sread %03h: %08h, expected %08h", what, address, rdata, value));
+    end
+  endtask
+
+  task automatic reg_expect_error(logic [11:0] address, bit write, logic [31:0] data = '0);
+    int          resp;
+    logic [31:0] rdata;
+    ahb_single(write ? op_write(address, data) : op_read(address), resp, rdata);
+    if (resp != ERROR) begin
+      fail($sformatf("%s %03h: %s, expected ERROR", access_name(write), address, resp_name(resp)));
+    end
+  endtask
+
+  // Polls STATUS until (STATUS & mask) == value
+  task automatic status_poll(logic [31:0] mask, logic [31:0] value, longint limit, output logic [31:0] last);
+    ops.delete();
+    ops.push_back(op_poll(STATUS, mask, value));
+    ahb_execute(limit);
+    last = ops[0].rdata;
+  endtask
+
+  // ===========================================================================
+  // AHB monitor
+  // ===========================================================================
+
+  // Looks at each hclk cycle after the master has moved at the falling edge
+  bit ahb_check_on = 1'b0;
+  bit ahb_trace    = 1'b0;
+  bit verbose      = 1'b0;
+
+  always @(negedge hclk) begin
+    #(0.2);
+    if (ahb_trace) begin
+      $display("TRACE %0.1f ns hclk %0d: hresetn %b sel %b trans %b write %b addr %03h size %0d wdata %08h | hready %b hreadyout %b hresp %b hrdata %08h | data phase %b",
+               $realtime, hclk_cycle, hresetn, ahb_hsel, ahb_htrans, ahb_hwrite, ahb_haddr, ahb_hsize,
+               ahb_hwdata, ahb_hready, ahb_hreadyout, ahb_hresp, ahb_hrdata, data_phase_cycle == hclk_cycle);
+    end
+    if (ahb_check_on) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+        fail($sformatf("AHB: hreadyout %b hresp %b unknown", ahb_hreadyout, ahb_hresp));
+      end else if (hresetn_at_edge !== 1'b1) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+          fail($sformatf("AHB: in fabric reset hreadyout %b hresp %b, expected 1 0",
+                         ahb_hreadyout, ahb_hresp));
+        end
+      end else if (!abandoned && data_phase_cycle != hclk_cycle) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+          fail($sformatf("AHB: idle cycle with hreadyout %b hresp %b, expected 1 0",
+                         ahb_hreadyout, ahb_hresp));
+        end
+        if (ahb_hrdata !== '0) begin
+          fail($sformatf("AHB: idle cycle with hrdata %08h, expected 0", ahb_hrdata));
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Sample port
+  // ===========================================================================
+
+  bit port_idle = 1'b1;
+
+  // Gap cycles carry random start, phase and data, which must be ignored
+  always @(posedge clk) begin
+    #(clk_period / 4.0);
+    if (port_idle) begin
+      smp_valid = 1'b0;
+      smp_start = 1'($urandom);
+      smp_data  = 16'($urandom);
+      phase     = 6'($urandom);
+    end
+  end
+
+  task automatic drive_beat(bit valid, bit start, logic [5:0] beat_phase, logic [15:0] data);
+    port_idle = 1'b0;
+    smp_valid = valid;
+    smp_start = start;
+    phase     = beat_phase;
+    smp_data  = data;
+    frame_beat(valid, start);
+  endtask
+
+  task automatic drive_gap();
+    port_idle = 1'b1;
+    smp_valid = 1'b0;
+  endtask
+
+  // ===========================================================================
+  // Block timing
+  // ===========================================================================
+
+  // A reduced copy of the framing rules, used only to time each block from
+  // its last beat to its first decision. A start inside a possible tap load
+  // leaves the tags uncertain, so timing is then left until the next reset.
+  bit         frame_open;
+  bit         frame_sure;
+  int         frame_count;
+  int         frame_length;
+  int         frame_key;
+  logic [7:0] frame_tag;
+  int         frame_opened;
+  longint     load_end;
+  longint     close_cycle [256];
+  int         close_key   [256];
+  longint     latency     [64];
+  int         latency_blocks;
+
+  function automatic void frame_reset();
+    frame_open     = 1'b0;
+    frame_sure     = 1'b1;
+    frame_count    = 0;
+    frame_opened   = 0;
+    load_end = 0;
+    foreach (close_key[i]) close_key[i] = -1;
+  endfunction
+
+  function automatic void frame_beat(bit valid, bit start);
+    longint cycle;
+    bit     mode;
+    cycle = clk_cycle + 1;
+    if (!valid) begin
+      return;
+    end
+    if (start) begin
+      frame_open = 1'b0;
+      if (shadow_ctrl[0] && cycle <= load_end) begin
+        frame_sure = 1'b0;
+      end else if (shadow_ctrl[0]) begin
+        mode        = shadow_ctrl[1];
+        frame_open   = 1'b1;
+        frame_count  = 0;
+        frame_tag    = 8'(frame_opened);
+        frame_length = mode ? 128 : 64;
+        frame_key    = 32 * int'(mode) + int'(mode ? 32'(shadow_payload[12:8]) : 32'(shadow_payload[4:0]));
+        frame_opened++;
+      end
+    end
+    if (frame_open) begin
+      frame_count++;
+      if (frame_count == frame_length) begin
+        frame_open = 1'b0;
+        if (frame_sure) begin
+          close_cycle[frame_tag] = cycle;
+          close_key[frame_tag]   = frame_key;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void frame_decision(logic [7:0] tag);
+    longint cycles;
+    int     key;
+    if (close_key[tag] < 0) begin
+      return;
+    end
+    key    = close_key[tag];
+    cycles = clk_cycle - close_cycle[tag];
+    close_key[tag] = -1;
+    latency_blocks++;
+    if (latency[key] < 0) begin
+      latency[key] = cycles;
+      note($sformatf("latency from last beat to first decision: %0d clk cycles (mode %0d, P %0d)",
+                     cycles, key / 32, key % 32));
+    end else if (latency[key] != cycles) begin
+      fail($sformatf("block tag %0d: first decision %0d clk cycles after its last beat, other blocks %0d",
+                     tag, cycles, latency[key]));
+    end
+  endfunction
+
+  // ===========================================================================
+  // Decision monitor
+  // ===========================================================================
+
+  logic [31:0] expect_mem [EXPECT_DEPTH];
+  bit          expect_on      = 1'b0;
+  bit          free_decisions = 1'b0;
+  int          expect_index   = 0;
+  int          mismatches     = 0;
+  bit          dec_check_on   = 1'b0;
+  bit          dec_in_block   = 1'b0;
+  bit          dec_cut        = 1'b0;
+  int          dec_beat       = 0;
+  logic [7:0]  dec_block_tag;
+  int          block_count    = 0;
+  int          beat_count     = 0;
+  longint      first_block_cycle;
+  longint      last_block_cycle;
+  realtime     last_beat_time = 0.0;
+  logic [7:0]  last_block_tag;
+
+  // Core reset windows, counted in clk edges
+  int since_fall = 1000;
+  int since_rise = 1000;
+
+  always @(negedge rst_n) begin
+    since_fall = 0;
+    dec_cut    = 1'b1;
+  end
+
+  always @(posedge rst_n) begin
+    since_rise = 0;
+  end
+
+  always @(posedge clk) begin
+    if (since_fall < 1000) begin
+      since_fall++;
+    end
+    if (rst_n === 1'b1 && since_rise < 1000) begin
+      since_rise++;
+    end
+    if (dec_cut && rst_n === 1'b1 && since_rise >= 8) begin
+      dec_cut      = 1'b0;
+      dec_in_block = 1'b0;
+    end
+  end
+
+  function automatic string beat_text(logic [31:0] word);
+    if (word == EXPECT_END) begin
+      return "end of list";
+    end
+    return $sformatf("bits %0d first %0d last %0d tag %0d", word[1:0], word[2], word[3], word[15:8]);
+  endfunction
+
+  task automatic decision_beat();
+    logic [31:0] seen;
+    logic [31:0] wanted;
+    seen = {16'h0, dec_tag, 4'h0, dec_last, dec_first, dec_bits};
+
+    // framing of the block
+    if (!dec_cut) begin
+      if (dec_first) begin
+        if (dec_in_block) begin
+          fail($sformatf("dec_first inside the block of tag %0d at beat %0d", dec_block_tag, dec_beat));
+        end
+        dec_in_block  = 1'b1;
+        dec_beat      = 0;
+        dec_block_tag = dec_tag;
+      end else if (!dec_in_block) begin
+        fail("decision beat outside a block");
+      end else begin
+        dec_beat++;
+        if (dec_tag != dec_block_tag) begin
+          fail($sformatf("dec_tag changes from %0d to %0d inside a block", dec_block_tag, dec_tag));
+        end
+      end
+      if (dec_last) begin
+        if (dec_in_block && dec_beat != 47) begin
+          fail($sformatf("dec_last on beat %0d of tag %0d, expected beat 47", dec_beat, dec_block_tag));
+        end
+        dec_in_block = 1'b0;
+      end else if (dec_in_block && dec_beat >= 47) begin
+        fail($sformatf("block of tag %0d has no dec_last on beat 47", dec_block_tag));
+        dec_in_block = 1'b0;
+      end
+    end
+
+    if (quiet) begin
+      fail("decision beat after STATUS showed busy 0 with run clear");
+    end
+
+    // expected list
+    if (expect_on) begin
+      wanted = expect_mem[expect_index];
+      if (wanted == EXPECT_END) begin
+        mismatches++;
+        if (mismatches <= REPORT_LIMIT) begin
+          fail($sformatf("decision beat %0d: %s, no more beats expected", expect_index, beat_text(seen)));
+        end
+      end else begin
+        if (seen !== (wanted & 32'h0000_FF0F)) begin
+          mismatches++;
+          if (mismatches <= REPORT_LIMIT) begin
+            fail($sformatf("decision beat %0d: %s, expected %s", expect_index, beat_text(seen),
+                           beat_text(wanted)));
+          end
+        end
+        expect_index++;
+      end
+    end else if (!free_decisions) begin
+      fail($sformatf("decision beat (%s) where none is expected", beat_text(seen)));
+    end
+
+    // throughput and timing
+    beat_count++;
+    last_beat_time = $realtime;
+    if (dec_first) begin
+      last_block_tag = dec_tag;
+      if (block_count == 0) begin
+        first_block_cycle = clk_cycle;
+      end
+      last_block_cycle = clk_cycle;
+      block_count++;
+      frame_decision(dec_tag);
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (dec_check_on) begin
+      if ($isunknown({dec_valid, dec_bits, dec_first, dec_last, dec_tag})) begin
+        fail($sformatf("decision outputs unknown: valid %b bits %b first %b last %b tag %h",
+                       dec_valid, dec_bits, dec_first, dec_last, dec_tag));
+      end else if (dec_valid) begin
+        if (since_fall >= 4 && (rst_n !== 1'b1 || since_rise <= 3)) begin
+          fail("dec_valid while the core is in reset");
+        end
+        decision_beat();
+      end else begin
+        if ({dec_bits, dec_first, dec_last, dec_tag} != '0) begin
+          fail($sformatf("dec_valid 0 with bits %b first %b last %b tag %h",
+                         dec_bits, dec_first, dec_last, dec_tag));
+        end
+        if (dec_in_block && !dec_cut) begin
+          fail($sformatf("block of tag %0d broken off after beat %0d", dec_block_tag, dec_beat));
+          dec_in_block = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  // Fabric reset, asserted inside a cycle and released on a rising edge
+  task automatic fabric_reset(int cycles, real offset = 0.9);
+    @(posedge hclk);
+    #(offset);
+    hresetn = 1'b0;
+    fabric_resets++;
+    repeat (cycles) @(posedge hclk);
+    #(RELEASE_DELAY);
+    hresetn = 1'b1;
+  endtask
+
+  // Called at the falling edge of an address phase. Cycle -1 puts the reset
+  // on that address phase, cycle k on the k-th edge after it.
+  task automatic fabric_reset_at(int cycle, int cycles, real offset);
+    if (cycle < 0) begin
+      #(0.5);
+    end else begin
+      repeat (cycle + 1) @(posedge hclk);
+      #(offset);
+    end
+    hresetn = 1'b0;
+    fabric_resets++;
+    repeat (cycles) @(posedge hclk);
+    #(RELEASE_DELAY);
+    hresetn = 1'b1;
+  endtask
+
+  // Core reset pulse, asynchronous to both clocks
+  task automatic core_pulse(real width);
+    rst_n = 1'b0;
+    #(width);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_settle();
+    repeat (16) @(negedge clk);
+    shadow_core_reset();
+  endtask
+
+  // Both domains from power-up: reset together, then the first access in the
+  // first cycle after hresetn rises, then a wait for the core to be known
+  task automatic power_up();
+    int          resp;
+    logic [31:0] rdata;
+    logic [31:0] last;
+
+    dec_check_on = 1'b0;
+    ahb_check_on = 1'b0;
+    expect_on    = 1'b0;
+    drive_gap();
+    ahb_drive_idle();
+    rst_n   = 1'b0;
+    hresetn = 1'b0;
+    fabric_resets++;
+    dec_cut = 1'b1;
+    repeat (12) @(posedge hclk);
+    #(0.613);
+    rst_n = 1'b1;
+    shadow_core_reset();
+    dec_check_on = 1'b1;
+    @(posedge hclk);
+    #(RELEASE_DELAY);
+    hresetn      = 1'b1;
+    ahb_check_on = 1'b1;
+    quiet = 1'b1;
+
+    reg_read(STATUS, resp, rdata);
+    if (resp != OKAY) begin
+      fail($sformatf("STATUS read in the first cycle after power-up: %s", resp_name(resp)));
+    end
+    status_poll(32'h4, 32'h0, 200, last);
+    if (last[3] !== 1'b1) begin
+      fail($sformatf("STATUS %08h after power-up, core reset seen must read 1", last));
+    end
+  endtask
+
+  // ===========================================================================
+  // Case scripts
+  // ===========================================================================
+
+  logic [63:0] script_mem    [SCRIPT_DEPTH];
+  int          stream_cycles [SCRIPT_DEPTH];
+  int          stream_left = 0;
+
+  function automatic bit file_exists(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return 1'b0;
+    end
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  function automatic bit load_case(string name);
+    string script_path;
+    string expect_path;
+    int    last;
+    script_path = {"tests/cases/", name, ".script.memh"};
+    expect_path = {"tests/cases/", name, ".expect.memh"};
+    if (!file_exists(script_path) || !file_exists(expect_path)) begin
+      fail($sformatf("case %s: cannot open %s or %s", name, script_path, expect_path));
+      return 1'b0;
+    end
+    foreach (script_mem[i]) script_mem[i] = SCRIPT_FILL;
+    foreach (expect_mem[i]) expect_mem[i] = EXPECT_END;
+    $readmemh(script_path, script_mem);
+    $readmemh(expect_path, expect_mem);
+
+    last = -1;
+    for (int i = 0; i < SCRIPT_DEPTH; i++) begin
+      if (script_mem[i] == SCRIPT_FILL) begin
+        break;
+      end
+      if (script_mem[i][63:60] == 4'hF) begin
+        last = i;
+        break;
+      end
+    end
+    if (last < 0) begin
+      fail($sformatf("case %s: script has no END entry", name));
+      return 1'b0;
+    end
+
+    // clk cycles of beats and idle from each entry to the next access
+    stream_cycles[last] = 0;
+    for (int i = last - 1; i >= 0; i--) begin
+      if (script_mem[i][63:60] == 4'h0) begin
+        stream_cycles[i] = 1 + stream_cycles[i + 1];
+      end else if (script_mem[i][63:60] == 4'h3) begin
+        stream_cycles[i] = int'(script_mem[i][31:0]) + stream_cycles[i + 1];
+      end else begin
+        stream_cycles[i] = 0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic run_case(string name, bit traffic = 1'b0);
+    logic [63:0] e;
+    int          resp;
+    logic [31:0] rdata;
+    logic [31:0] last;
+    int          index;
+    real         figure;
+
+    if (!load_case(name)) begin
+      return;
+    end
+    note($sformatf("case %s", name));
+    power_up();
+    expect_index   = 0;
+    mismatches     = 0;
+    block_count    = 0;
+    beat_count     = 0;
+    free_decisions = 1'b0;
+    expect_on      = 1'b1;
+    background_on  = traffic;
+
+    index = 0;
+    forever begin
+      e = script_mem[index];
+      if (e[63:60] != 4'h0 && e[63:60] != 4'h3) begin
+        stream_left = 0;
+        bus_take(1);
+      end
+
+      case (e[63:60])
+        4'h0: begin
+          stream_left = stream_cycles[index];
+          @(negedge clk);
+          drive_beat(e[24], e[25], e[21:16], e[15:0]);
+        end
+
+        4'h1: begin
+          @(negedge clk);
+          drive_gap();
+          ahb_single(op_write(e[43:32], e[31:0]), resp, rdata);
+          if (resp != int'(e[48])) begin
+            fail($sformatf("%s entry %0d: write %03h = %08h: %s, expected %s", name, index,
+                           e[43:32], e[31:0], resp_name(resp), resp_name(int'(e[48]))));
+          end
+        end
+
+        4'h2: begin
+          @(negedge clk);
+          drive_gap();
+          ahb_single(op_read(e[43:32]), resp, rdata);
+          if (resp != int'(e[48])) begin
+            fail($sformatf("%s entry %0d: read %03h: %s, expected %s", name, index,
+                           e[43:32], resp_name(resp), resp_name(int'(e[48]))));
+          end else if (e[49] && resp == OKAY && rdata !== e[31:0]) begin
+            fail($sformatf("%s entry %0d: read %03h: %08h, expected %08h", name, index,
+                           e[43:32], rdata, e[31:0]));
+          end
+        end
+
+        4'h3: begin
+          for (int i = 0; i < int'(e[31:0]); i++) begin
+            stream_left = stream_cycles[index] - i;
+            @(negedge clk);
+            drive_gap();
+          end
+        end
+
+        4'h4: begin
+          @(negedge clk);
+          drive_gap();
+          status_poll(32'h1, 32'h0, longint'(20000.0 * clk_period / hclk_period) + 1, last);
+        end
+
+        4'h5: begin
+          @(negedge clk);
+          drive_gap();
+          #(0.29);
+          core_pulse(real'(e[31:0]) / 1000.0);
+          core_reset_settle();
+        end
+
+        4'h6: begin
+          @(negedge clk);
+          drive_gap();
+          fabric_reset(int'(e[31:0]));
+        end
+
+        4'hF: begin
+          @(negedge clk);
+          drive_gap();
+          break;
+        end
+
+        default: begin
+          fail($sformatf("%s entry %0d: unknown opcode in %016h", name, index, e));
+          break;
+        end
+      endcase
+
+      if (bus_owner == 1) begin
+        bus_give();
+      end
+      index++;
+    end
+    background_on = 1'b0;
+    stream_left   = 0;
+    if (bus_owner == 1) begin
+      bus_give();
+    end
+    bus_take(1);
+    bus_give();
+
+    // drain, and look for beats beyond the list
+    for (int i = 0; i < 2000; i++) begin
+      @(negedge clk);
+      if (expect_mem[expect_index] == EXPECT_END && i >= 1000) begin
+        break;
+      end
+    end
+    if (expect_mem[expect_index] != EXPECT_END) begin
+      fail($sformatf("case %s: %0d decision beats seen, the list has more (next %s)", name,
+                     expect_index, beat_text(expect_mem[expect_index])));
+    end
+    expect_on = 1'b0;
+    note($sformatf("case %s: %0d decision beats in %0d blocks checked, %0d mismatches", name,
+                   beat_count, block_count, mismatches));
+
+    // throughput, 128 symbols per block
+    if (!traffic && (name == "workload" || name == "sustained10g")) begin
+      if (block_count < 2 || last_block_cycle <= first_block_cycle) begin
+        fail($sformatf("case %s: %0d blocks, throughput cannot be measured", name, block_count));
+      end else begin
+        figure = 128.0 * real'(block_count - 1) / real'(last_block_cycle - first_block_cycle);
+        if (name == "workload") begin
+          $display("FIGURE symbols_per_cycle_50g %0.3f", figure);
+          if (figure < 2.0) begin
+            fail($sformatf("50G throughput %0.3f symbols per cycle, below 2.0", figure));
+          end
+        end else begin
+          $display("FIGURE symbols_per_cycle_10g %0.3f", figure);
+          if (figure < 1.0) begin
+            fail($sformatf("10G throughput %0.3f symbols per cycle, below 1.0", figure));
+          end
+        end
+      end
+    end
+  endtask
+
+  // ===========================================================================
+  // Background AHB traffic with fabric resets
+  // ===========================================================================
+
+  // Runs while a case streams beats, and only where the stream has enough
+  // cycles left that the next scripted access is not delayed.
+  bit background_on = 1'b0;
+  int background_ops;
+  int background_resets;
+  int background_errors;
+
+  function automatic logic [11:0] known_register(int pick);
+    case (pick % 4)
+      0:       return CTRL;
+      1:       return BM_SHIFT;
+      2:       return PAYLOAD;
+      default: return LEVELS + 12'(4 * ((pick / 4) % 8));
+    endcase
+  endfunction
+
+  task automatic background_op();
+    int          kind;
+    int          resp;
+    logic [31:0] rdata;
+    logic [11:0] first;
+    logic [11:0] second;
+    int          cycles;
+    int          length;
+    string       extra;
+
+    kind = $urandom_range(0, 7);
+    case (kind)
+      0, 1: begin
+        first = known_register($urandom_range(0, 31));
+        reg_check(first, shadow_value(first), "background ");
+      end
+      2: begin
+        reg_read(STATUS, resp, rdata);
+        if (resp != OKAY) begin
+          fail($sformatf("background STATUS read: %s", resp_name(resp)));
+        end else if (shadow_ctrl[0] && hclk_cycle > fabric_release + 5 && !rdata[0]) begin
+          fail($sformatf("STATUS %08h with run set, busy must be 1", rdata));
+        end
+      end
+      3: begin
+        reg_write(CTRL, shadow_ctrl | (32'($urandom) & 32'hFFFF_FFF8), OKAY);
+      end
+      4: begin
+        if (shadow_ctrl[0]) begin
+          reg_expect_error(BM_SHIFT, 1'b1, ~shadow_bm_shift);
+          reg_check(BM_SHIFT, shadow_bm_shift, "background ");
+        end
+      end
+      default: begin
+        // hresetn at some cycle of a core access, then a different register
+        // in the first cycle after it rises
+        first  = known_register($urandom_range(0, 31));
+        second = known_register($urandom_range(0, 31));
+        while (shadow_value(second) == shadow_value(first)) begin
+          second = known_register($urandom_range(0, 31));
+        end
+        cycles = $urandom_range(0, 14);
+        length = ($urandom_range(0, 3) == 0) ? $urandom_range(4, 24) : $urandom_range(1, 3);
+        fork
+          reg_read(first, resp, rdata);
+          begin
+            @(negedge hclk);
+            fabric_reset_at(cycles - 1, length, (cycles % 2 != 0) ? 3.1 : 0.9);
+          end
+        join
+        background_resets++;
+        reg_read(second, resp, rdata);
+        if (resp == OKAY && rdata !== shadow_value(second)) begin
+          extra = "";
+          if (rdata === shadow_value(first)) begin
+            extra = ", the value of the interrupted read";
+          end
+          fail($sformatf("read %03h in the first cycle after a fabric reset: %08h, expected %08h%s",
+                         second, rdata, shadow_value(second), extra));
+        end else if (resp == ERROR) begin
+          background_errors++;
+        end
+      end
+    endcase
+    background_ops++;
+  endtask
+
+  task automatic background_traffic();
+    forever begin
+      @(negedge hclk);
+      if (background_on && bus_owner == 0 && stream_left > 500) begin
+        bus_owner = 2;
+        background_op();
+        bus_give();
+        repeat ($urandom_range(0, 10)) @(negedge hclk);
+      end
+    end
+  endtask
+
+  // ===========================================================================
+  // Directed runs: common pieces
+  // ===========================================================================
+
+  // Known, distinct contents in every register and in a few memory words
+  task automatic fill_registers();
+    reg_write(CTRL, 32'h0000_0004);
+    reg_write(BM_SHIFT, 32'h0000_0A03);
+    reg_write(PAYLOAD, 32'h0000_0D0B);
+    for (int i = 0; i < 8; i++) begin
+      reg_write(LEVELS + 12'(4 * i), 32'h1F2E_3D4C ^ (32'h0101_0101 * i) ^ 32'h8000_0000);
+    end
+    for (int i = 0; i < 8; i++) begin
+      reg_write(FE_COEF + 12'(4 * i), 32'h2468_ACE0 + 32'h1357_9BDF * i);
+    end
+    for (int i = 0; i < 4; i++) begin
+      reg_write(FFE_TAPS + 12'(4 * i), (32'h0012_3456 + 32'h0004_3210 * i) & 32'h001F_FFFF);
+    end
+  endtask
+
+  task automatic check_counters(logic [31:0] opened, logic [31:0] aborted, logic [31:0] dropped, string what);
+    reg_check(OPENED, opened, what);
+    reg_check(ABORTED, aborted, what);
+    reg_check(DROPPED, dropped, what);
+  endtask
+
+  // Every register and every memory word written so far
+  task automatic check_all(string what, logic [31:0] status);
+    reg_check(CTRL, shadow_ctrl, what);
+    reg_check(STATUS, status, what);
+    reg_check(BM_SHIFT, shadow_bm_shift, what);
+    reg_check(PAYLOAD, shadow_payload, what);
+    check_counters(0, 0, 0, what);
+    for (int i = 0; i < 8; i++) begin
+      reg_check(LEVELS + 12'(4 * i), shadow_levels[i], what);
+    end
+    for (int i = 0; i < 256; i++) begin
+      if (known_coef[i]) begin
+        reg_check(FE_COEF + 12'(4 * i), shadow_coef[i], what);
+      end
+    end
+    for (int i = 0; i < 64; i++) begin
+      if (known_taps[i]) begin
+        reg_check(FFE_TAPS + 12'(4 * i), shadow_taps[i], what);
+      end
+    end
+  endtask
+
+  // Access targets of the reset sweeps, each written then read
+  localparam int TARGETS = 6;
+  localparam bit WRITE_FIRST [2] = '{1'b1, 1'b0};
+
+  function automatic logic [11:0] target_address(int target);
+    case (target)
+      0:       return BM_SHIFT;
+      1:       return LEVELS + 12'h014;
+      2:       return FE_COEF + 12'h008;
+      3:       return FE_COEF + 12'h00C;
+      4:       return FFE_TAPS + 12'h004;
+      default: return CTRL;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] target_flip(int target, logic [31:0] old);
+    logic [11:0] address;
+    address = target_address(target);
+    if (address == CTRL)     return old ^ 32'h0000_0002;
+    if (address == BM_SHIFT) return old ^ 32'h0000_0F0F;
+    return ~old & field_mask(address);
+  endfunction
+
+  // Cycles that one clean access takes, from address phase to response
+  task automatic measure_access(logic [11:0] address, output int cycles);
+    int          resp;
+    logic [31:0] rdata;
+    longint      start;
+    @(negedge hclk);
+    start = hclk_cycle;
+    reg_read(address, resp, rdata);
+    cycles = int'(hclk_cycle - start);
+    note($sformatf("read of %03h takes %0d hclk cycles", address, cycles));
+  endtask
+
+  // ===========================================================================
+  // Directed run: core reset alone
+  // ===========================================================================
+
+  // Waits for the fabric side to have seen a core reset and for the flag to
+  // clear, then issues the first access in the very cycle that STATUS shows
+  // bit 2 at 0 again
+  task automatic after_core_reset(string what);
+    ops.delete();
+    ops.push_back(op_poll(STATUS, 32'hC, 32'h8));
+    ops.push_back(op_read(BM_SHIFT));
+    ahb_execute(500);
+    if (ops[0].resp != OKAY) begin
+      fail($sformatf("%s: STATUS never showed core reset seen with bit 2 at 0 (last %08h)",
+                     what, ops[0].rdata));
+      return;
+    end
+    if (ops[1].resp != OKAY) begin
+      fail($sformatf("%s: access in the first cycle with STATUS bit 2 at 0: %s", what,
+                     resp_name(ops[1].resp)));
+    end else if (ops[1].rdata !== BM_SHIFT_RESET) begin
+      fail($sformatf("%s: BM_SHIFT %08h after a core reset, expected %08h", what, ops[1].rdata,
+                     BM_SHIFT_RESET));
+    end
+  endtask
+
+  task automatic core_sweep_point(int target, bit write, real offset, inout int okay_count, inout int error_count);
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    int          resp;
+    string       what;
+
+    address = target_address(target);
+    what    = $sformatf("core reset %0.2f ns into %s %03h", offset, access_name(write), address);
+
+    // registers away from their reset values
+    reg_write(CTRL, 32'h0000_0006);
+    reg_write(BM_SHIFT, 32'h0000_0A03);
+    reg_write(PAYLOAD, 32'h0000_0D0B);
+    reg_write(LEVELS + 12'h014, 32'h5A5A_C3C3);
+    old_value = shadow_value(address);
+    new_value = target_flip(target, old_value);
+
+    // the pulse lands offset ns from the edge that takes the address
+    @(negedge hclk);
+    fork
+      ahb_single(write ? op_write(address, new_value) : op_read(address), resp, rdata);
+      begin
+        #(1.5 * hclk_period + offset);
+        core_pulse(1.0);
+      end
+    join
+    if (resp == OKAY) begin
+      okay_count++;
+    end else if (resp == ERROR) begin
+      error_count++;
+    end else begin
+      fail($sformatf("%s: access ended without a response", what));
+    end
+    if (verbose) begin
+      note($sformatf("%s: %s", what, resp_name(resp)));
+    end
+    if (!write && resp == OKAY && rdata !== old_value) begin
+      fail($sformatf("%s: OKAY with %08h, expected %08h", what, rdata, old_value));
+    end
+
+    after_core_reset(what);
+    shadow_core_reset();
+
+    // registers cleared, memories kept
+    if (address >= FE_COEF) begin
+      reg_read(address, resp, rdata);
+      if (resp != OKAY) begin
+        fail($sformatf("%s: read back %s", what, resp_name(resp)));
+      end else if (rdata === new_value && write) begin
+        shadow_write(address, new_value);
+      end else if (rdata !== old_value) begin
+        fail($sformatf("%s: memory word %03h reads %08h, expected %08h or %08h", what, address,
+                       rdata, old_value, new_value));
+      end
+    end
+    check_all({what, ": "}, 32'h8);
+    reg_write(STATUS, 32'h8);
+    reg_check(STATUS, 32'h0, {what, ", after clearing bit 3: "});
+  endtask
+
+  task automatic core_sweep(real step);
+    bit  write;
+    int  length;
+    int  points;
+    int  okay_count;
+    int  error_count;
+    real span;
+
+    measure_access(BM_SHIFT, length);
+    span = real'(length + 1) * hclk_period;
+    for (int target = 0; target < TARGETS; target++) begin
+      foreach (WRITE_FIRST[w]) begin
+        write = WRITE_FIRST[w];
+        if (!write && target == 3) begin
+          continue;
+        end
+        okay_count  = 0;
+        error_count = 0;
+        points      = 0;
+        for (real offset = (target == 5 ? -5.5 : -2.0); offset < span; offset += step) begin
+          core_sweep_point(target, write, offset, okay_count, error_count);
+          points++;
+        end
+        note($sformatf("core reset sweep, %s %03h: %0d points, %0d OKAY, %0d ERROR",
+                       access_name(write), target_address(target), points, okay_count, error_count));
+      end
+    end
+  endtask
+
+  // Beats in reset are ignored, the first ones after it are dropped
+  task automatic core_reset_beats();
+    int          dropped;
+    logic [31:0] rdata;
+    int          resp;
+
+    reg_write(CTRL, 32'h1);
+    repeat (30) @(negedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int i = 0; i < 20; i++) begin
+      drive_beat(1'b1, 1'b1, 6'($urandom), 16'($urandom));
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      drive_beat(1'b1, 1'b1, 6'($urandom), 16'($urandom));
+      @(negedge clk);
+    end
+    drive_gap();
+    shadow_core_reset();
+    after_core_reset("beats around a core reset");
+    reg_read(DROPPED, resp, rdata);
+    dropped = int'(rdata[31:16]);
+    if (resp != OKAY || rdata[15:0] != 16'h0 || dropped < 7 || dropped > 9) begin
+      fail($sformatf("12 starts from the cycle rst_n rises: DROPPED %08h (%s), expected 7 to 9 starts",
+                     rdata, resp_name(resp)));
+    end else begin
+      note($sformatf("12 starts from the cycle rst_n rises: %0d counted as dropped", dropped));
+    end
+    reg_check(OPENED, 32'h0, "beats around a core reset: ");
+    reg_check(ABORTED, 32'h0, "beats around a core reset: ");
+    reg_write(STATUS, 32'h8);
+  endtask
+
+  // A plain configuration for blocks whose decisions are only framed
+  task automatic simple_setup(bit mode);
+    for (int p = 0; p < 64; p++) begin
+      reg_write(FE_COEF + 12'(8 * (64 * int'(mode) + p)), 32'h0000_0100);
+      reg_write(FE_COEF + 12'(8 * (64 * int'(mode) + p)) + 12'h4, 32'h0);
+    end
+    for (int w = 0; w < 16; w++) begin
+      reg_write(FFE_TAPS + 12'(4 * (32 * int'(mode) + w)), w == 0 ? 32'h0000_0100 : 32'h0);
+    end
+    for (int i = 0; i < 4; i++) begin
+      reg_write(LEVELS + 12'(16 * int'(mode) + 4 * i), i < 2 ? 32'hC0C0_C0C0 : 32'h4040_4040);
+    end
+  endtask
+
+  task automatic send_block(bit mode, int beats = -1);
+    int count;
+    count = beats < 0 ? (mode ? 128 : 64) : beats;
+    for (int k = 0; k < count; k++) begin
+      @(negedge clk);
+      drive_beat(1'b1, k == 0, 6'd0, {($urandom_range(0, 1) != 0) ? 8'h40 : 8'hC0, ($urandom_range(0, 1) != 0) ? 8'h40 : 8'hC0});
+    end
+    @(negedge clk);
+    drive_gap();
+  endtask
+
+  // Decisions in flight are cut off, and the slice is stopped afterwards
+  task automatic core_reset_cut();
+    int          start;
+    logic [31:0] last;
+    realtime     idle_time;
+
+    free_decisions = 1'b1;
+    simple_setup(1'b0);
+    reg_write(CTRL, 32'h1);
+    repeat (40) @(negedge clk);
+    block_count = 0;
+    send_block(1'b0);
+    send_block(1'b0);
+    for (int i = 0; i < 2000 && block_count == 0; i++) begin
+      @(negedge clk);
+    end
+    if (block_count == 0) begin
+      fail("no decisions from a block in 2000 clk cycles");
+    end
+    repeat (20) @(negedge clk);
+    #(0.41);
+    core_pulse(1.0);
+    start = beat_count;
+    repeat (600) @(negedge clk);
+    if (beat_count > start + 4) begin
+      fail($sformatf("%0d decision beats after a core reset cut the block", beat_count - start));
+    end
+    shadow_core_reset();
+    after_core_reset("core reset during decisions");
+    reg_check(CTRL, 32'h0, "core reset during decisions: ");
+    check_counters(0, 0, 0, "core reset during decisions: ");
+    status_poll(32'h3, 32'h0, 200, last);
+    reg_write(STATUS, 32'h8);
+
+    // One block, then a gap with run cleared before its decisions leave.
+    // STATUS.busy must fall 4 clk cycles after the last decision beat, seen
+    // through the synchronizer and one read.
+    reg_write(CTRL, 32'h1);
+    repeat (40) @(negedge clk);
+    start = block_count;
+    send_block(1'b0);
+    reg_write(CTRL, 32'h0);
+    status_poll(32'h1, 32'h0, 1000, last);
+    idle_time = $realtime - last_beat_time;
+    if (block_count != start + 1) begin
+      fail($sformatf("one block followed by a gap gave %0d blocks of decisions", block_count - start));
+    end else if (last_block_tag != 8'd0) begin
+      fail($sformatf("first block after a core reset has tag %0d, expected 0", last_block_tag));
+    end
+    if (idle_time < 4.0 * clk_period || idle_time > 5.0 * clk_period + 6.0 * hclk_period) begin
+      fail($sformatf("STATUS.busy read 0 at %0.2f ns after the last decision beat, expected %0.2f to %0.2f ns",
+                     idle_time, 4.0 * clk_period, 5.0 * clk_period + 6.0 * hclk_period));
+    end else begin
+      note($sformatf("STATUS.busy read 0 %0.2f ns after the last decision beat", idle_time));
+    end
+    repeat (1000) @(negedge clk);
+    if (block_count != start + 1) begin
+      fail("decisions after STATUS.busy fell");
+    end
+    reg_write(CTRL, 32'h2);
+    reg_check(CTRL, 32'h2, "mode change after a drained block: ");
+    check_counters(1, 0, 0, "one block after a core reset: ");
+    free_decisions = 1'b0;
+  endtask
+
+  // STATUS.taps is cleared by a core reset
+  task automatic core_reset_taps();
+    logic [31:0] last;
+    reg_write(CTRL, 32'h1);
+    status_poll(32'h3, 32'h3, 200, last);
+    reg_write(CTRL, 32'h0);
+    status_poll(32'h1, 32'h0, 200, last);
+    @(negedge hclk);
+    #(1.7);
+    core_pulse(1.0);
+    shadow_core_reset();
+    after_core_reset("core reset with taps loaded");
+    repeat (4) @(negedge hclk);
+    reg_check(STATUS, 32'h8, "core reset with taps loaded: ");
+    reg_write(STATUS, 32'h8);
+  endtask
+
+  task automatic test_core_reset();
+    real step;
+    note("core reset alone");
+    power_up();
+    reg_write(STATUS, 32'h8);
+    reg_check(STATUS, 32'h0, "after power-up and clearing bit 3: ");
+    fill_registers();
+    core_reset_taps();
+    if (!$value$plusargs("core_step_ns=%f", step)) begin
+      step = 1.37;
+    end
+    core_sweep(step);
+    core_reset_beats();
+    core_reset_cut();
+  endtask
+
+  // ===========================================================================
+  // Directed run: fabric reset alone
+  // ===========================================================================
+
+  // A transfer in the first cycle after hresetn rises
+  task automatic fabric_first_access();
+    logic [11:0] address;
+    logic [31:0] value;
+    for (int length = 1; length <= 4; length++) begin
+      for (int target = 0; target < TARGETS; target++) begin
+        address = target_address(target);
+        value   = target_flip(target, shadow_value(address));
+        fabric_reset(length, (length % 2 != 0) ? 0.9 : 3.1);
+        reg_write(address, value);
+        reg_check(address, value & field_mask(address),
+                  $sformatf("write in the first cycle after a %0d-cycle fabric reset, ", length));
+      end
+      fabric_reset(length);
+      reg_check(STATUS, 32'h0, "STATUS in the first cycle after a fabric reset: ");
+    end
+  endtask
+
+  // hresetn at each cycle of a write and of a read, all registers read back
+  task automatic fabric_sweep();
+    bit          write;
+    int          length;
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    int          resp;
+    int          changed;
+    int          points;
+    string       what;
+    string       extra;
+
+    measure_access(BM_SHIFT, length);
+    for (int target = 0; target < TARGETS; target++) begin
+      foreach (WRITE_FIRST[w]) begin
+        write = WRITE_FIRST[w];
+        changed = 0;
+        points  = 0;
+        for (int cycle = -1; cycle <= length + 1; cycle++) begin
+          address   = target_address(target);
+          old_value = shadow_value(address);
+          new_value = target_flip(target, old_value);
+          what      = $sformatf("fabric reset at cycle %0d of %s %03h", cycle,
+                                access_name(write), address);
+          fork
+            ahb_single(write ? op_write(address, new_value) : op_read(address), resp, rdata);
+            begin
+              @(negedge hclk);
+              fabric_reset_at(cycle, 1 + (cycle & 1), cycle % 3 == 0 ? 3.1 : 0.9);
+            end
+          join
+          if (resp == OKAY && !write && rdata !== old_value) begin
+            fail($sformatf("%s: OKAY with %08h, expected %08h", what, rdata, old_value));
+          end
+
+          // first cycle after the reset: the target itself
+          reg_read(address, resp, rdata);
+          if (resp != OKAY) begin
+            fail($sformatf("%s: read in the first cycle after it: %s", what, resp_name(resp)));
+          end else if (write && rdata === (new_value & field_mask(address))) begin
+            shadow_write(address, new_value);
+            changed++;
+          end else if (rdata !== old_value) begin
+            extra = "";
+            if (write) begin
+              extra = $sformatf(" or %08h", new_value & field_mask(address));
+            end
+            fail($sformatf("%s: %03h reads %08h, expected %08h%s", what, address, rdata, old_value, extra));
+          end
+          check_all({what, ": "}, 32'h0);
+          points++;
+        end
+        note($sformatf("fabric reset sweep, %s %03h: %0d points, %0d writes took effect",
+                       access_name(write), target_address(target), points, changed));
+      end
+    end
+  endtask
+
+  // The acknowledge of an interrupted access must not answer the next one
+  task automatic fabric_old_ack();
+    int          length;
+    logic [11:0] first;
+    logic [11:0] second;
+    logic [31:0] rdata;
+    int          resp;
+    int          errors;
+    int          points;
+    string       extra;
+
+    measure_access(BM_SHIFT, length);
+    errors = 0;
+    points = 0;
+    for (int pair = 0; pair < 6; pair++) begin
+      first  = target_address(pair % TARGETS);
+      second = target_address((pair + 1 + pair / 3) % TARGETS);
+      for (int cycle = -1; cycle <= length + 1; cycle++) begin
+        if (shadow_value(first) == shadow_value(second)) begin
+          reg_write(second, target_flip((pair + 1 + pair / 3) % TARGETS, shadow_value(second)));
+        end
+        fork
+          ahb_single((pair % 2 != 0) ? op_write(first, shadow_value(first)) : op_read(first), resp, rdata);
+          begin
+            @(negedge hclk);
+            fabric_reset_at(cycle, 1, (cycle % 2 != 0) ? 3.1 : 0.9);
+          end
+        join
+        reg_read(second, resp, rdata);
+        points++;
+        if (resp == ERROR) begin
+          errors++;
+        end else if (resp != OKAY) begin
+          fail($sformatf("read %03h after a fabric reset in an access to %03h: no response", second, first));
+        end else if (rdata !== shadow_value(second)) begin
+          extra = "";
+          if (rdata === shadow_value(first)) begin
+            extra = ", the value of the interrupted access";
+          end
+          fail($sformatf("read %03h in the first cycle after a fabric reset at cycle %0d of an access to %03h: %08h, expected %08h%s",
+                         second, cycle, first, rdata, shadow_value(second), extra));
+        end
+      end
+    end
+    note($sformatf("old acknowledge: %0d points, %0d answered ERROR", points, errors));
+  endtask
+
+  task automatic test_fabric_reset();
+    string traffic;
+    note("fabric reset alone");
+    power_up();
+    fabric_reset(2, 3.1);
+    reg_check(STATUS, 32'h0, "core reset seen after a fabric reset: ");
+    fill_registers();
+    fabric_first_access();
+    fabric_sweep();
+    fabric_old_ack();
+    if (!$value$plusargs("traffic=%s", traffic)) begin
+      traffic = "workload";
+    end
+    background_ops    = 0;
+    background_resets = 0;
+    background_errors = 0;
+    run_case(traffic, 1'b1);
+    note($sformatf("background traffic: %0d accesses, %0d fabric resets, %0d first accesses with ERROR",
+                   background_ops, background_resets, background_errors));
+    if (background_resets == 0) begin
+      fail("no fabric reset was placed in the traffic");
+    end
+  endtask
+
+  // ===========================================================================
+  // Directed run: AHB rules
+  // ===========================================================================
+
+  task automatic test_ahb_rules();
+    int          resp;
+    logic [31:0] rdata;
+    logic [31:0] last;
+
+    note("AHB rules");
+    power_up();
+    reg_write(BM_SHIFT, 32'h0000_0A03);
+
+    // sizes other than a word
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) begin
+        continue;
+      end
+      ops.delete();
+      ops.push_back(op_write(BM_SHIFT, 32'h0000_0505));
+      ops[0].size = 3'(size);
+      ops.push_back(op_read(BM_SHIFT));
+      ops[1].size = 3'(size);
+      ahb_execute();
+      if (ops[0].resp != ERROR || ops[1].resp != ERROR) begin
+        fail($sformatf("hsize %0d: write %s, read %s, expected ERROR", size,
+                       resp_name(ops[0].resp), resp_name(ops[1].resp)));
+      end
+    end
+    reg_check(BM_SHIFT, 32'h0000_0A03, "after accesses of other sizes: ");
+
+    // transfers that are not taken
+    @(negedge hclk);
+    ahb_drive_address(op_write(BM_SHIFT, 0));
+    ahb_hsel = 1'b0;
+    @(negedge hclk);
+    ahb_hwdata = 32'h0000_0707;
+    ahb_drive_address(op_write(BM_SHIFT, 0));
+    ahb_htrans  = 2'b01;
+    @(negedge hclk);
+    ahb_hwdata  = 32'h0000_0707;
+    ahb_drive_address(op_write(BM_SHIFT, 0));
+    hready_hold = 1'b1;
+    @(negedge hclk);
+    hready_hold = 1'b0;
+    ahb_hwdata  = 32'h0000_0707;
+    ahb_drive_idle();
+    repeat (2) @(negedge hclk);
+    reg_check(BM_SHIFT, 32'h0000_0A03, "after transfers with hsel 0, BUSY or hready 0: ");
+
+    // back to back, with SEQ, and after an ERROR
+    ops.delete();
+    ops.push_back(op_write(BM_SHIFT, 32'h0000_0C01));
+    ops.push_back(op_read(BM_SHIFT));
+    ops.push_back(op_write(LEVELS, 32'hA5A5_0F0F));
+    ops.push_back(op_write(LEVELS + 12'h4, 32'h1234_5678));
+    ops[3].trans = 2'b11;
+    ops.push_back(op_read(LEVELS));
+    ops.push_back(op_read(12'h01C));
+    ops.push_back(op_read(LEVELS + 12'h4));
+    ops.push_back(op_write(12'h120, 32'h0));
+    ops.push_back(op_write(PAYLOAD, 32'h0000_0909));
+    ops.push_back(op_read(STATUS));
+    ops.push_back(op_read(PAYLOAD));
+    ahb_execute();
+    if (ops[0].resp != OKAY || ops[1].resp != OKAY || ops[1].rdata !== 32'h0000_0C01) begin
+      fail($sformatf("write then read of BM_SHIFT back to back: %s, %s %08h",
+                     resp_name(ops[0].resp), resp_name(ops[1].resp), ops[1].rdata));
+    end
+    if (ops[4].resp != OKAY || ops[4].rdata !== 32'hA5A5_0F0F || ops[6].resp != OKAY
+        || ops[6].rdata !== 32'h1234_5678) begin
+      fail($sformatf("LEVELS back to back: %s %08h, %s %08h", resp_name(ops[4].resp), ops[4].rdata,
+                     resp_name(ops[6].resp), ops[6].rdata));
+    end
+    if (ops[5].resp != ERROR || ops[7].resp != ERROR) begin
+      fail("unmapped accesses between others did not get ERROR");
+    end
+    if (ops[8].resp != OKAY || ops[10].resp != OKAY || ops[10].rdata !== 32'h0000_0909) begin
+      fail($sformatf("PAYLOAD after an ERROR: %s, %s %08h", resp_name(ops[8].resp),
+                     resp_name(ops[10].resp), ops[10].rdata));
+    end
+
+    // busy rules
+    reg_write(CTRL, 32'h1);
+    status_poll(32'h3, 32'h3, 200, last);
+    reg_write(BM_SHIFT, 32'h0000_0101, ERROR);
+    reg_write(PAYLOAD, 32'h0000_0A0A, ERROR);
+    reg_write(LEVELS, 32'h0, ERROR);
+    reg_write(FE_COEF, 32'h0, ERROR);
+    reg_write(FFE_TAPS, 32'h0, ERROR);
+    reg_expect_error(FE_COEF, 1'b0);
+    reg_expect_error(FFE_TAPS + 12'hFC, 1'b0);
+    reg_write(CTRL, 32'h3, ERROR);
+    reg_write(CTRL, 32'h5, ERROR);
+    reg_write(CTRL, 32'h1);
+    reg_check(BM_SHIFT, 32'h0000_0C01, "read while busy: ");
+    reg_check(CTRL, 32'h1, "read while busy: ");
+    reg_write(CTRL, 32'h0);
+    status_poll(32'h1, 32'h0, 200, last);
+    reg_write(CTRL, 32'h6);
+    reg_check(CTRL, 32'h6, "mode change after stopping: ");
+    reg_write(BM_SHIFT, 32'h0000_0101);
+    reg_check(BM_SHIFT, 32'h0000_0101, "after stopping: ");
+  endtask
+
+  // ===========================================================================
+  // Run control
+  // ===========================================================================
+
+  initial begin
+    string  tests;
+    string  item;
+    string  items [$];
+    int     seed;
+    real    watchdog_us;
+
+    if ($value$plusargs("period_ns=%f", clk_period)) begin
+      if (clk_period <= 0.0) begin
+        clk_period = 1.25;
+      end
+    end
+    void'($value$plusargs("hclk_offset_ns=%f", hclk_offset));
+    ahb_trace = $test$plusargs("trace");
+    verbose   = $test$plusargs("verbose");
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) begin
+      watchdog_us = 1000.0;
+    end
+    foreach (known_coef[i]) known_coef[i] = 1'b0;
+    foreach (known_taps[i]) known_taps[i] = 1'b0;
+    foreach (latency[i]) latency[i] = -1;
+    latency_blocks = 0;
+    shadow_core_reset();
+    ahb_drive_idle();
+
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(hclk_offset);
+        forever #(hclk_period / 2.0) hclk = ~hclk;
+      end
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: run still going after %0.1f us", watchdog_us));
+        finish_run();
+      end
+      background_traffic();
+    join_none
+
+    if (!$value$plusargs("test=%s", tests)) begin
+      fail("no +test= given");
+      tests = "";
+    end
+    note($sformatf("clk %0.4f ns, hclk %0.4f ns from %0.4f ns", clk_period, hclk_period, hclk_offset));
+
+    // items separated by '-' or ','
+    item = "";
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == "-" || tests[i] == ",") begin
+        if (item.len() > 0) begin
+          items.push_back(item);
+        end
+        item = "";
+      end else begin
+        item = {item, tests.substr(i, i)};
+      end
+    end
+
+    foreach (items[i]) begin
+      if (items[i] == "core_reset") begin
+        test_core_reset();
+      end else if (items[i] == "fabric_reset") begin
+        test_fabric_reset();
+      end else if (items[i] == "ahb_rules") begin
+        test_ahb_rules();
+      end else begin
+        run_case(items[i]);
+      end
+    end
+    if (latency_blocks > 0) begin
+      note($sformatf("latency checked on %0d blocks", latency_blocks));
+    end
+    finish_run();
+  end
+
+endmodule
