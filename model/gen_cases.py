@@ -211,6 +211,12 @@ def make_blocks(rng, mode, profile, count, centre=None, spread=0.05):
             for _ in range(count)]
 
 
+def random_block(rng, mode):
+    # uniform samples and an independent phase on every beat
+    return Block([(rng.randrange(64), rng.randrange(1 << 16))
+                  for _ in range(m.BLOCK_BEATS[mode])], None)
+
+
 # ---------------------------------------------------------------------------
 # Script builder
 # ---------------------------------------------------------------------------
@@ -342,6 +348,33 @@ class Script:
         for i, word in enumerate(words):
             self.write(m.ADDR_LEVELS + 4 * i, word)
 
+    def write_random_coefs(self, mode):
+        # every phase word, each with its own range so that sums neither
+        # always saturate nor stay small
+        for phase in range(64):
+            limit = self.rng.choice(STRESS_COEF_LIMITS)
+            word = m.pack_coefs([self.rng.randrange(-limit, limit) for _ in range(m.FE_TAPS)])
+            address = coef_address(mode, phase)
+            self.write(address, word & 0xFFFFFFFF)
+            self.write(address + 4, word >> 32)
+
+    def write_random_taps(self, mode, profile, limits, wide=0):
+        taps = [self.rng.randrange(-limit, limit)
+                for limit in (self.rng.choice(limits) for _ in range(2 * m.FFE_TAPS))]
+        used = m.FFE_TAPS if mode == m.MODE_50G else 2 * m.FFE_TAPS
+        for t in self.rng.sample(range(used), wide):
+            taps[t] = self.rng.randrange(-512, 512)
+        for w, word in enumerate(m.pack_taps(taps)):
+            word |= self.rng.randrange(2) << 20
+            self.write(m.ADDR_FFE_TAPS + 4 * m.tap_word_address(mode, profile, w), word)
+
+    def write_random_levels(self, mode, low, high, spread):
+        middle = self.rng.randrange(low, high + 1)
+        levels = [max(-128, min(127, middle + self.rng.randrange(-spread, spread)))
+                  for _ in range(16)]
+        for i, word in enumerate(m.pack_levels(levels)):
+            self.write(m.ADDR_LEVELS + 4 * (4 * mode + i), word)
+
     def start(self, mode, profile):
         self.write(m.ADDR_CTRL, ctrl(1, mode, profile))
         self.idle(24)
@@ -358,6 +391,8 @@ class Script:
         errors = 0
         total = 0
         for block, symbols in zip(self.model.blocks, self.closed_symbols):
+            if symbols is None:
+                continue
             for i, bits in enumerate(block["bits"]):
                 n = 2 * (block["payload"] + i)
                 errors += (bits & 1) != symbols[n]
@@ -760,6 +795,88 @@ def case_corereset(s):
     s.read(m.ADDR_OPENED, value=2)
 
 
+# Stress cases: random data, coefficients, taps and levels. Levels close
+# together make many paths nearly equal, so that a change of one LSB
+# anywhere in the data path reaches the decisions. Small taps keep the
+# branch metrics of low shifts from saturating, full-range taps saturate the
+# FFE rounding, and levels far from the middle give large errors.
+STRESS_COEF_LIMITS = (32, 64, 128, 256, 512)
+SMALL_TAPS         = (4, 8, 16, 32, 64)
+MEDIUM_TAPS        = (8, 16, 32, 64, 128, 256)
+FULL_TAPS          = (16, 64, 256, 512)
+
+CLOSE_LEVELS       = (-16, 16, 8)
+CLOSER_LEVELS      = (-16, 16, 4)
+HIGH_LEVELS        = (48, 96, 2)
+SPREAD_LEVELS      = (-32, 32, 32)
+WIDE_LEVELS        = (0, 0, 64)
+
+
+def stress_group(s, mode, profile, taps, shift, payload, levels, pattern, wide=0):
+    if taps:
+        s.write_random_taps(mode, profile, taps, wide)
+    s.write_random_levels(mode, *levels)
+    field = 8 * mode
+    s.write(m.ADDR_BM_SHIFT, (m.BM_SHIFT_RESET & ~(0xF << field)) | (shift << field))
+    s.write(m.ADDR_PAYLOAD, (m.PAYLOAD_RESET & ~(0x1F << field)) | (payload << field))
+    s.start(mode, profile)
+
+    for item in pattern:
+        block = random_block(s.rng, mode)
+        if item == "next":
+            s.stream(block)
+        elif item == "gaps":
+            s.random_gap(40)
+            s.stream(block, gaps=0.1)
+        elif item == "abort":
+            s.stream(block, count=s.rng.randrange(8, m.BLOCK_BEATS[mode]))
+        else:
+            raise ValueError(item)
+
+    s.write(m.ADDR_CTRL, ctrl(0, mode, profile))
+    s.wait_idle()
+
+
+def case_stress50(s):
+    s.note("random coefficients of every 50G phase")
+    s.write_random_coefs(m.MODE_50G)
+
+    s.note("S = 9, medium taps and one full-range tap, back-to-back")
+    stress_group(s, m.MODE_50G, 0, MEDIUM_TAPS, 9, 16, CLOSE_LEVELS, ["next", "next", "next"], wide=1)
+
+    s.note("S = 5, full-range taps, abort and gaps")
+    stress_group(s, m.MODE_50G, 1, FULL_TAPS, 5, 16, CLOSER_LEVELS, ["abort", "next", "gaps"])
+
+    s.note("S = 4, medium taps, metrics across the wrap")
+    stress_group(s, m.MODE_50G, 0, MEDIUM_TAPS, 4, 16, SPREAD_LEVELS, ["gaps", "next"])
+
+    s.note("S = 7, small taps")
+    stress_group(s, m.MODE_50G, 1, SMALL_TAPS, 7, 16, CLOSE_LEVELS, ["next"])
+
+    s.note("S = 9, full-range taps, high levels for large errors")
+    stress_group(s, m.MODE_50G, 0, FULL_TAPS, 9, 16, HIGH_LEVELS, ["next", "gaps", "next"])
+
+
+def case_stress10(s):
+    s.note("random coefficients of every 10G phase")
+    s.write_random_coefs(m.MODE_10G)
+
+    s.note("S = 9, P = 16, medium taps and one full-range tap, back-to-back")
+    stress_group(s, m.MODE_10G, 1, MEDIUM_TAPS, 9, 16, CLOSE_LEVELS, ["next", "next", "next"], wide=1)
+
+    s.note("S = 5, P = 9, medium taps, abort and gaps")
+    stress_group(s, m.MODE_10G, 0, MEDIUM_TAPS, 5, 9, CLOSER_LEVELS, ["abort", "next", "gaps"])
+
+    s.note("S = 4, P = 16, small taps, metrics across the wrap")
+    stress_group(s, m.MODE_10G, 1, SMALL_TAPS, 4, 16, WIDE_LEVELS, ["gaps", "next"])
+
+    s.note("S = 7, P = 9, small taps")
+    stress_group(s, m.MODE_10G, 0, SMALL_TAPS, 7, 9, CLOSE_LEVELS, ["next"])
+
+    s.note("S = 9, P = 9, full-range taps, high levels for large errors")
+    stress_group(s, m.MODE_10G, 1, FULL_TAPS, 9, 9, HIGH_LEVELS, ["next", "gaps", "next"])
+
+
 CASES = [
     ("workload",     case_workload),
     ("sustained10g", case_sustained10g),
@@ -771,6 +888,8 @@ CASES = [
     ("payload10g",   case_payload10g),
     ("regs",         case_regs),
     ("corereset",    case_corereset),
+    ("stress50",     case_stress50),
+    ("stress10",     case_stress10),
 ]
 
 
@@ -827,8 +946,8 @@ def main():
         s = build(name, function, seed=1000 + 17 * index)
         entries, beats = write_case(args.out, s)
         errors, total = s.symbol_errors()
-        print(f"{name:14s} {entries:8d} {beats:9d} {s.estimated_cycles():9d} "
-              f"{errors:6d} / {total:6d}")
+        errors_text = f"{errors:6d} / {total:6d}" if total else f"{'-':>15s}"
+        print(f"{name:14s} {entries:8d} {beats:9d} {s.estimated_cycles():9d} {errors_text}")
     return 0
 
 
