@@ -7,7 +7,6 @@ PYTHON     ?= python3
 BUILD      := build
 SIGNOFF    := signoff
 CONFIG     := signoff/eq_slice.toml
-STDCELL_V  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RTL        := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', '@') for a in json.load(open('design.json'))['bench']['plusargs']))")
 
@@ -36,7 +35,7 @@ $(BUILD)/bench/Veq_slice_tb: $(RTL) sim/*.sv tb/*.sv
 	mkdir -p $(BUILD)/bench
 	verilator --binary --timing -Wno-fatal -j 4 --top-module eq_slice_tb \
 	  --Mdir $(BUILD)/bench -o Veq_slice_tb \
-	  $(RTL) sim/*.sv $(STDCELL_V) tb/*.sv
+	  $(RTL) sim/*.sv tb/*.sv
 
 bench: $(BUILD)/bench/Veq_slice_tb
 	@for run in $(BENCH_RUNS); do \

@@ -9,7 +9,7 @@ module cg_icg (
   output logic gclk
 );
 
-  ICGx1_ASAP7_75t_R u_icg (
+  ICGx1_ASAP7_75t_L u_icg (
     .CLK  (clk),
     .ENA  (en),
     .SE   (test_en),

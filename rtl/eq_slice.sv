@@ -92,6 +92,7 @@ module eq_slice
   logic [7:0]               fe_y1;
 
   logic                     taps_ready;
+  logic                     taps_loaded;
   logic                     load_active;
   logic                     ffe_valid;
   logic                     ffe_start;
@@ -150,7 +151,7 @@ module eq_slice
     .reset_flag     (reset_flag),
     .reset_flag_ack (reset_flag_ack),
     .busy           (busy),
-    .taps_ready     (taps_ready)
+    .taps_ready     (taps_loaded)
   );
 
   core_regs u_core_regs (
@@ -264,6 +265,7 @@ module eq_slice
     .cfg_wdata   (tap_wdata),
     .tap_rdata   (tap_rdata),
     .taps_ready  (taps_ready),
+    .taps_loaded (taps_loaded),
     .load_active (load_active),
     .ffe_valid   (ffe_valid),
     .ffe_start   (ffe_start),

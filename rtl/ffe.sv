@@ -11,6 +11,7 @@ module ffe (
 
   input  logic        tap_load,
   output logic        taps_ready,
+  output logic        taps_loaded,
   output logic        load_active,
 
   input  logic        cfg_ce,
@@ -97,7 +98,8 @@ module ffe (
     end
   end
 
-  assign taps_ready = ready & ~tap_load;
+  assign taps_ready  = ready & ~tap_load;
+  assign taps_loaded = ready;
 
   // Tap registers
   logic              tap_clk;

@@ -1,0 +1,92 @@
+# ===========================================================================
+# config.mk : ORFS settings of the equalizer slice
+# ===========================================================================
+
+EQ_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export EQ_ROOT
+export EQ_HOOKS = $(EQ_ROOT)/flow/hooks
+
+export DESIGN_NAME     = eq_slice
+export DESIGN_NICKNAME = eq_slice
+export PLATFORM        = asap7
+
+# ===========================================================================
+# Sources
+# ===========================================================================
+
+# Every file in rtl/ is design source, one module a file, package first
+EQ_PACKAGE := $(EQ_ROOT)/rtl/eq_pkg.sv
+EQ_MODULES := $(filter-out $(EQ_PACKAGE),$(sort $(wildcard $(EQ_ROOT)/rtl/*.sv)))
+
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES      = $(EQ_PACKAGE) $(EQ_MODULES)
+export SDC_FILE           = $(EQ_ROOT)/constraints/eq_slice.sdc
+export EQ_SDC             = $(SDC_FILE)
+
+# The memories are black boxes with the platform's views
+export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                            $(PLATFORM_DIR)/lef/fakeram7_64x21.lef
+export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                            $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x21.lib
+
+# ===========================================================================
+# Corners
+# ===========================================================================
+
+export CORNER             = WC
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT       = LVT RVT SLVT
+
+# ===========================================================================
+# Synthesis
+# ===========================================================================
+
+# The stock FAx1/HAxp5 adder map gives slow multipliers at this size, so the
+# adders go through the Kogge-Stone map and ABC's speed script instead
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export ABC_CLOCK_PERIOD_IN_PS  = 1250
+
+# Every module stays whole, down to the smallest, so cells keep their unit's
+# name for the floorplan and equal registers of two units are not merged
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ===========================================================================
+# Floorplan
+# ===========================================================================
+
+export EQ_UTILIZATION     = 0.54
+export EQ_ASPECT          = 1.4
+export EQ_CORE_MARGIN     = 1.08
+export EQ_KEEPOUT         = 15.0
+
+export PRE_FLOORPLAN_TCL  = $(EQ_HOOKS)/outline.tcl
+export FOOTPRINT_TCL      = $(EQ_HOOKS)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(EQ_HOOKS)/scan_swap.tcl
+export MACRO_ROWS_HALO_X  = 1.08
+export MACRO_ROWS_HALO_Y  = 1.08
+export PDN_TCL            = $(EQ_HOOKS)/pdn.tcl
+export POST_PDN_TCL       = $(EQ_HOOKS)/check.tcl
+
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+
+# ===========================================================================
+# Placement
+# ===========================================================================
+
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(EQ_HOOKS)/post_global_place.tcl
+
+# ===========================================================================
+# Clock tree and repair
+# ===========================================================================
+
+# Port budgets follow the built tree, so the constraints are read again
+# after it and timing is repaired there
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(EQ_HOOKS)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 20

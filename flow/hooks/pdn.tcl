@@ -1,0 +1,55 @@
+# ===========================================================================
+# pdn.tcl : power grid, rails to the M9 mesh
+# ===========================================================================
+
+# ===========================================================================
+# Supplies
+# ===========================================================================
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ===========================================================================
+# Core grid
+# ===========================================================================
+
+define_pdn_grid -name core -voltage_domains {CORE} -pins {M9}
+
+# Rails
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Straps
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+
+# Mesh, supply pins on M9
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 2.0
+
+# Vias. The default V6 arrays stand 34 nm apart where the rules want 45, and
+# the default V8 arrays break the GDS wire rules, hence the cut pitches.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ===========================================================================
+# Memory grids
+# ===========================================================================
+
+# Each memory has VDD and VSS straps on M4 across its width. Its own M5
+# straps pick them up and join the core grid's M6.
+define_pdn_grid -name memories -macro -cells {fakeram7_128x64 fakeram7_64x21} \
+  -voltage_domains {CORE} -halo {1.08 1.08 1.08 1.08}
+
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
