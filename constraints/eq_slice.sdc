@@ -194,7 +194,7 @@ set core_launch [get_cells {
   u_core_regs/busy*
   u_core_regs/xfer_rdata*
   u_core_regs/xfer_error*
-  u_ffe/ready*
+  u_ffe/taps_loaded*
 }]
 set_max_delay $hclk_period -ignore_clock_latency -from $core_launch -to [get_clocks hclk]
 

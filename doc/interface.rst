@@ -153,7 +153,7 @@ R() is the rounding of section 5.1.
 5.3 FFE
 -------
 
-With T = 11 taps per output (FFE_TAPS) and w[0] to w[2T-1] the taps loaded
+With T = 7 taps per output (FFE_TAPS) and w[0] to w[2T-1] the taps loaded
 for the current mode and profile (section 6.2):
 
 * 50G mode: z[m] = R(sum w[t] y[m-t]) for t = 0 to T-1, two outputs per beat.
@@ -266,7 +266,7 @@ Address        Name         Type  Contents
 0x000          CTRL         RW    [0] run, [1] mode (0 = 50G, 1 = 10G), [2] profile
 0x004          STATUS       RW1C  [0] busy, [1] taps, [2] core in reset, [3] core reset seen
 0x008          BM_SHIFT     RW    [3:0] S for 50G, [11:8] S for 10G, reset 0x0606
-0x00C          PAYLOAD      RW    [4:0] P for 50G, [12:8] P for 10G, reset 0x0C08
+0x00C          PAYLOAD      RW    [4:0] P for 50G, [12:8] P for 10G, reset 0x0808
 0x010          OPENED       RO    [15:0] blocks opened
 0x014          ABORTED      RO    [15:0] blocks aborted
 0x018          DROPPED      RO    [15:0] beats dropped, [31:16] starts dropped
@@ -299,7 +299,7 @@ both domains start in reset.
 
 **PAYLOAD.** P, the first payload step of each mode, from 8 to 16. The reset
 values are derived in the specification (section on the payload window) from
-FFE_TAPS = 11.
+FFE_TAPS = 7.
 
 **LEVELS.** The word at 0x100 + 4i holds, for mode i / 4, levels 4 (i mod 4)
 to 4 (i mod 4) + 3, level 4 (i mod 4) + b in bits 8b+7 to 8b. Levels are 8-bit
@@ -367,3 +367,12 @@ finished, then proceeds normally.
 
 Both resets must be asserted together at power-up, for at least 8 cycles of
 each clock, with both clocks running.
+
+8.5 Test mode
+-------------
+
+With ``test_mode`` at 1, ``rst_n`` bypasses the core reset synchronizer and
+acts directly as a synchronous reset of the core domain, sampled on each
+rising edge of ``clk``. A pulse of ``rst_n`` that covers no rising edge of
+``clk`` then has no effect. With ``scan_en`` at 0 the slice otherwise works
+as in functional operation.

@@ -37,7 +37,9 @@ export CORNER             = WC
 export CORNERS            = slow fast
 export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export ASAP7_USE_VT       = LVT RVT SLVT
+# SLVT is held to 28% of the cells, and synthesis with it took 42%. It is
+# left out, so that LVT and RVT cells carry the design.
+export ASAP7_USE_VT       = LVT RVT
 
 # ===========================================================================
 # Synthesis

@@ -9,7 +9,7 @@ import sys
 # Sizes
 # ---------------------------------------------------------------------------
 
-FFE_TAPS        = 11
+FFE_TAPS        = 7
 FE_TAPS         = 6
 STATES          = 8
 BRANCHES        = 32
@@ -50,7 +50,7 @@ ADDR_FFE_TAPS   = 0x800
 FFE_TAP_WORDS   = 64
 
 BM_SHIFT_RESET  = 0x0606
-PAYLOAD_RESET   = 0x0C08
+PAYLOAD_RESET   = 0x0808
 PAYLOAD_MIN     = 8
 PAYLOAD_MAX     = 16
 
@@ -315,8 +315,10 @@ class Slice:
         self.handshake_wait = max(0, self.handshake_wait - cycles)
 
     def _loaded_taps(self):
+        # 50G reads only the words of taps 0 to T-1
+        count = FFE_TAPS if self.mode == MODE_50G else 2 * FFE_TAPS
         words = [self.tap_memory[tap_word_address(self.mode, self.profile, w)]
-                 for w in range(FFE_TAPS)]
+                 for w in range((count + 1) // 2)]
         if None in words:
             return None
         return unpack_taps(words)

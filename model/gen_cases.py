@@ -335,7 +335,7 @@ class Script:
                 self.write(half_address, value)
 
     def write_taps(self, mode, profile):
-        # 50G ignores taps 11 to 21 and every set ignores bit 20, so both
+        # 50G ignores taps T to 2T-1 and every set ignores bit 20, so both
         # carry random values
         taps = list(TAPS[(mode, profile)])
         taps += [self.rng.randrange(-512, 512) for _ in range(2 * m.FFE_TAPS - len(taps))]
@@ -799,11 +799,15 @@ def case_corereset(s):
 # together make many paths nearly equal, so that a change of one LSB
 # anywhere in the data path reaches the decisions. Small taps keep the
 # branch metrics of low shifts from saturating, full-range taps saturate the
-# FFE rounding, and levels far from the middle give large errors.
+# FFE rounding, and levels far from the middle give large errors. The tap
+# limits are sized for 7 taps per output, since a shorter FFE needs larger
+# taps to reach the same spread of sums. Groups with P = 8 put the payload
+# next to the steps that read cleared samples, where a delay line that is
+# not cleared can still reach the decisions through the metrics.
 STRESS_COEF_LIMITS = (32, 64, 128, 256, 512)
-SMALL_TAPS         = (4, 8, 16, 32, 64)
-MEDIUM_TAPS        = (8, 16, 32, 64, 128, 256)
-FULL_TAPS          = (16, 64, 256, 512)
+SMALL_TAPS         = (5, 10, 20, 40, 80)
+MEDIUM_TAPS        = (10, 20, 40, 80, 160, 320)
+FULL_TAPS          = (32, 128, 384, 512)
 
 CLOSE_LEVELS       = (-16, 16, 8)
 CLOSER_LEVELS      = (-16, 16, 4)
@@ -841,20 +845,20 @@ def case_stress50(s):
     s.note("random coefficients of every 50G phase")
     s.write_random_coefs(m.MODE_50G)
 
-    s.note("S = 9, medium taps and one full-range tap, back-to-back")
+    s.note("S = 9, P = 16, medium taps and one full-range tap, back-to-back")
     stress_group(s, m.MODE_50G, 0, MEDIUM_TAPS, 9, 16, CLOSE_LEVELS, ["next", "next", "next"], wide=1)
 
-    s.note("S = 5, full-range taps, abort and gaps")
-    stress_group(s, m.MODE_50G, 1, FULL_TAPS, 5, 16, CLOSER_LEVELS, ["abort", "next", "gaps"])
+    s.note("S = 5, P = 8, full-range taps, abort and gaps")
+    stress_group(s, m.MODE_50G, 1, FULL_TAPS, 5, 8, CLOSER_LEVELS, ["abort", "next", "gaps"])
 
-    s.note("S = 4, medium taps, metrics across the wrap")
+    s.note("S = 4, P = 16, medium taps, metrics across the wrap")
     stress_group(s, m.MODE_50G, 0, MEDIUM_TAPS, 4, 16, SPREAD_LEVELS, ["gaps", "next"])
 
-    s.note("S = 7, small taps")
-    stress_group(s, m.MODE_50G, 1, SMALL_TAPS, 7, 16, CLOSE_LEVELS, ["next"])
+    s.note("S = 7, P = 16, small taps")
+    stress_group(s, m.MODE_50G, 1, SMALL_TAPS, 7, 16, CLOSER_LEVELS, ["next"])
 
-    s.note("S = 9, full-range taps, high levels for large errors")
-    stress_group(s, m.MODE_50G, 0, FULL_TAPS, 9, 16, HIGH_LEVELS, ["next", "gaps", "next"])
+    s.note("S = 9, P = 8, full-range taps, high levels for large errors")
+    stress_group(s, m.MODE_50G, 0, FULL_TAPS, 9, 8, HIGH_LEVELS, ["next", "gaps", "next"])
 
 
 def case_stress10(s):
@@ -864,17 +868,17 @@ def case_stress10(s):
     s.note("S = 9, P = 16, medium taps and one full-range tap, back-to-back")
     stress_group(s, m.MODE_10G, 1, MEDIUM_TAPS, 9, 16, CLOSE_LEVELS, ["next", "next", "next"], wide=1)
 
-    s.note("S = 5, P = 9, medium taps, abort and gaps")
-    stress_group(s, m.MODE_10G, 0, MEDIUM_TAPS, 5, 9, CLOSER_LEVELS, ["abort", "next", "gaps"])
+    s.note("S = 5, P = 8, medium taps, abort and gaps")
+    stress_group(s, m.MODE_10G, 0, MEDIUM_TAPS, 5, 8, CLOSER_LEVELS, ["abort", "next", "gaps"])
 
     s.note("S = 4, P = 16, small taps, metrics across the wrap")
     stress_group(s, m.MODE_10G, 1, SMALL_TAPS, 4, 16, WIDE_LEVELS, ["gaps", "next"])
 
     s.note("S = 7, P = 9, small taps")
-    stress_group(s, m.MODE_10G, 0, SMALL_TAPS, 7, 9, CLOSE_LEVELS, ["next"])
+    stress_group(s, m.MODE_10G, 0, SMALL_TAPS, 7, 9, CLOSER_LEVELS, ["next"])
 
-    s.note("S = 9, P = 9, full-range taps, high levels for large errors")
-    stress_group(s, m.MODE_10G, 1, FULL_TAPS, 9, 9, HIGH_LEVELS, ["next", "gaps", "next"])
+    s.note("S = 9, P = 8, full-range taps, high levels for large errors")
+    stress_group(s, m.MODE_10G, 1, FULL_TAPS, 9, 8, HIGH_LEVELS, ["next", "gaps", "next"])
 
 
 CASES = [

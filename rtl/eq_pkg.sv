@@ -5,7 +5,7 @@
 package eq_pkg;
 
   // FFE taps per output at 50G (twice that at 10G)
-  localparam int FFE_TAPS = 11;
+  localparam int FFE_TAPS = 7;
 
   // Trellis
   localparam int STATES   = 8;

@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 
 utl::info FLW 922 "scan_swap: $swapped flops swapped, [llength $kept] kept"
 foreach entry $kept {
-  if {![string match {u_reset_sync/* (DFFASRHQN*} $entry]} {
+  if {![regexp {^u_reset_sync[./].* \(DFFASRHQN} $entry]} {
     utl::error FLW 923 "scan_swap: $entry has no scan twin"
   }
 }
