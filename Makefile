@@ -10,7 +10,7 @@ CONFIG     := signoff/eq_slice.toml
 RTL        := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', '@') for a in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: all ci model cases-check bench signoff-ci early floorplan-check signoff clean
+.PHONY: all ci ci-flow model cases-check bench signoff-ci early doc-image clean
 
 all: ci
 
@@ -53,10 +53,27 @@ bench: $(BUILD)/bench/Veq_slice_tb
 # Sign-off
 # ---------------------------------------------------------------------------
 
+# Function checks on the RTL, then the flow through global placement with
+# the early run and the floorplan check, side by side
 signoff-ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run $(CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-ci: model cases-check signoff-ci
+early: flow-gp
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/early
+
+ci-flow: flow-gp
+	$(MAKE) floorplan-check FLOW_PLACED=$(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) early
+
+ci: model cases-check
+	$(MAKE) -j 2 signoff-ci ci-flow
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/cases $(BUILD)/signoff
+
+# ---------------------------------------------------------------------------
+# Layout picture for the README
+# ---------------------------------------------------------------------------
+
+doc-image: flow-image
+	convert $(FLOW_REPORTS)/placed.png -resize 800x -colors 64 doc/img/eq_slice_placed.png

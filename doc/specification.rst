@@ -1,0 +1,339 @@
+.. ===========================================================================
+.. specification.rst : eq_slice plan, floorplan and clocking
+.. ===========================================================================
+
+=========================
+eq_slice specification
+=========================
+
+1 Design
+========
+
+The eq_slice block is one of 42 identical equalizers in the receive DSP of an
+ONU for XGS-PON (10G mode) and 50G-PON (50G mode). The DSP cuts the line into
+blocks of 128 symbols that overlap by 16 symbols at each end and hands each
+block to one slice. Blocks that reach one slice are unrelated pieces of the
+line, so every block is processed from a cleared state, and its decisions
+depend only on its own samples, its phases and the configuration.
+
+On each cycle of the 800 MHz core clock the slice takes two 8-bit samples and
+a 6-bit sampling phase. A polyphase front end interpolates the samples to the
+phase, a folded FFE equalizes them, and an 8-state MLSE detector decides two
+symbols in each radix-4 step. Decisions are traced back per block and leave on
+the east edge as two bits a cycle with a block tag. Configuration is written
+over a 32-bit AHB-Lite slave on the 250 MHz fabric clock.
+
+The block is hardened flat in the ASAP7 kit at 800 MHz with about 50,000
+placed cells and four SRAM macros. The ports, framing, arithmetic and
+registers are specified in the eq_slice interface document, which is the
+reference for verification. This document gives the plan behind it: the
+units, their sizes and latencies, the clocks and resets, the floorplan and
+the budgets.
+
+The two modes differ as shown in the following table.
+
+======================  ========================  ==========================
+Item                    50G mode                  10G mode
+======================  ========================  ==========================
+Samples per beat        2, symbol-spaced          2, twice oversampled
+Symbols per beat        2                         1
+Beats per block         64                        128
+Front end               2 outputs of 6 taps       1 output of 6 taps, 2:1
+FFE                     2 outputs of T taps       1 output of 2T taps
+MLSE                    one step a beat           one step every second beat
+======================  ========================  ==========================
+
+T is FFE_TAPS, the number of taps per output, set to 7 (section 8).
+
+2 Units
+=======
+
+The units and their memories are listed in the following table in the order
+of the data flow.
+
+=============  =======================  =========================================
+Unit           Memory                   Function
+=============  =======================  =========================================
+framing                                 port registers, block rules, tag, counters
+fe_interp      128x64 coefficients      polyphase interpolation, 12 multipliers
+ffe            64x21 taps               tap loader, 2T multipliers, rounding
+bmu                                     32 squarers, branch metrics
+acs                                     8 state metrics, one-cycle recursion
+traceback      2 x 64x21 survivors      traceback, reversal buffer, output
+core_regs                               core side of the handshake, registers
+ahb_slave                               AHB-Lite slave, STATUS, fabric side
+reset_sync                              core reset synchronizer
+=============  =======================  =========================================
+
+Only the delay lines of the front end and the FFE shift on valid beats. Every
+later stage moves on every cycle and carries a valid bit, the block-start flag
+and the tag, so a gap becomes a bubble and a block drains a fixed number of
+cycles after its last beat.
+
+2.1 Pipeline
+------------
+
+Each stage holds one multiplier, one adder tree level or one compare, which
+fits the 1.25 ns period at the slow corner with the LVT and RVT cells. The
+depth of each unit is shown in the following table, in ``clk`` cycles.
+
+=============  ================================  ======
+Unit           From, to                          Cycles
+=============  ================================  ======
+framing        port to beat register             1
+fe_interp      beat to front end output          5
+ffe            front end output to FFE output    5
+bmu            FFE output to branch metrics      3
+acs            branch metrics to state metrics   1
+traceback      step 63 to first decision beat    60
+=============  ================================  ======
+
+In 10G mode the branch metrics of a step follow the second FFE output of the
+pair. The first decision beat of a block leaves 75 cycles after its last
+beat in both modes, as measured by the testbench. The traceback starts its
+reads P - 6 cycles after step 63, so that the read of step P, and with it the
+first decision, falls at the same cycle for every P.
+
+2.2 Configuration access
+------------------------
+
+An AHB access to a core register takes five ``hclk`` cycles in its data
+phase, and one to the memories six, because each crosses to the core domain
+and back. STATUS answers with no wait state, and an error decided on the
+fabric side takes the two cycles of the ERROR response. STATUS.busy falls four
+``clk`` cycles after the last decision beat. The tap load takes T + 1 = 8
+cycles.
+
+3 Payload window
+================
+
+A delay line is cleared at the first beat of a block, so the first FFE outputs
+of a block reach samples from before it, which read as 0. The first payload
+step P must be the first step whose two FFE outputs use no such sample.
+
+In 50G mode the front end output y[m] uses x[m-5] to x[m], and the FFE output
+z[m] uses y[m-T+1] to y[m]. So z[m] is free of cleared samples for
+m >= T + 4, and step j, which uses z[2j], is free for
+j >= ceil((T + 4) / 2). At T = 7 this gives step 6.
+
+In 10G mode y[k] uses x[2k-4] to x[2k+1], which is free for k >= 2, and z[k]
+uses y[k-2T+1] to y[k]. So z[k] is free for k >= 2T + 1, and step j is free
+for j >= T + 1. At T = 7 this gives step 8.
+
+P is at least 8, which leaves the 16-symbol overlap of the block ahead of the
+payload, so the PAYLOAD register resets to 8 in both modes. The check
+``model/check_payload.py`` recomputes the reset values from the spans above
+as the larger of 8 and the first free step. The payload then ends at step 55,
+and the traceback runs over 64 - P steps, at most 56.
+
+4 Detector
+==========
+
+4.1 Metric spread
+-----------------
+
+Branch metrics are saturated at 127. Every state reaches every other in two
+steps, so after any step the spread of the state metrics is at most
+2 x 127 = 254, and that of the candidates in one step at most
+254 + 127 = 381. This is below 512, so the modulo comparison on 10 bits
+orders every pair of candidates correctly, and the metrics never need to be
+renormalized.
+
+4.2 Recursion
+-------------
+
+The state metric loop closes in one cycle with no timing exception: from the
+metric register through a 10-bit add, a four-way modulo compare and the
+select back to the register. Its adders and comparators are parallel-prefix
+structures. The budget at the slow corner is 1250 ps less 30 ps of
+uncertainty, the register's clock-to-output and setup time, with 5% derate on
+every cell and net of the loop.
+
+4.3 Survivor banks
+------------------
+
+Steps P to 63 of a block are written to one of two 64x21 survivor memories,
+and the bank changes when a block completes. At 50G with back-to-back blocks,
+block k+2 first writes the bank of block k 65 + P cycles after block k's last
+write, and writes address a at 65 + a cycles. The traceback of block k reads
+address a at s + 63 - a cycles, where s is its start. Every read comes before
+the write to its address when s < 2 + 2P, which is 18 cycles at P = 8.
+
+5 Clocks and resets
+===================
+
+5.1 Clocks and modes
+--------------------
+
+The core clock ``clk`` and the fabric clock ``hclk`` are asynchronous, and
+there are no generated clocks. The two modes are shown in the following table.
+
+======  ==========================  ========  ========
+Mode    Case analysis               clk       hclk
+======  ==========================  ========  ========
+func    scan_en = 0, test_mode = 0  1.25 ns   4.0 ns
+shift   scan_en = 1, test_mode = 1  10 ns     10 ns
+======  ==========================  ========  ========
+
+5.2 Crossings
+-------------
+
+Every access from the AHB slave to the core uses one four-phase request and
+acknowledge handshake with two-flop synchronizers. Address, write data, read
+data and the error bit are held stable and captured only when the
+synchronized request or acknowledge qualifies them. STATUS.busy and
+STATUS.taps reach the fabric side through synchronizers.
+
+A core reset is made known to the fabric side by a second four-phase
+handshake. The core sets a flag in reset and clears it only when the fabric
+side has acknowledged it and no request is pending. The core accepts no
+request while the flag is set. The fabric side, while it sees the flag, drops
+its request, answers ERROR and sets the sticky STATUS bit. A core reset pulse
+shorter than an ``hclk`` cycle is therefore still seen.
+
+The request flop and the fabric's acknowledge synchronizer are not cleared
+by ``hresetn``. An access that the core has begun completes on the handshake,
+and its result is discarded if the fabric side was reset meanwhile. The next
+transfer waits until the handshake is idle. So an old acknowledge can never
+answer a new access.
+
+5.3 Resets
+----------
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer on ``clk``. The synchronizer's output passes through two more
+``clk`` flops, so that the core reset is asserted and released on a clock
+edge at every flop, and a memory's address and write enable never leave
+reset in different cycles. In test mode ``rst_n`` bypasses the synchronizer.
+Every flop but the synchronizer's uses a synchronous reset, because the
+ASAP7 scan flops have no asynchronous reset.
+
+``hresetn`` is released on an ``hclk`` edge, as AHB requires of HRESETn, and
+the fabric flops use it directly as a synchronous reset. It is timed as an
+``hclk`` input with the AHB budget of 2.0 ns.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The core is derived from the synthesized netlist at FFE_TAPS = 7. Its cell
+area, memories included, is 7,783 um2, and at 54% utilization the core needs
+14,413 um2. At an aspect ratio of 1.4 this gives 142.02 x 101.52 um, with the
+width on the 0.108 um site and track grid and the height on pairs of 0.27 um
+rows. A margin of 1.08 um on each side gives a die of 144.18 x 103.68 um,
+which is 14,948 um2. The 15 x 15 um keep-out at the northeast corner of the
+die has no rows, a placement blockage and routing blockages on M1 to M3.
+
+6.2 Placement
+-------------
+
+The placement follows the data flow from west to east. The memories are found
+by their cell names and placed by the floorplan script as shown in the
+following table (run R3). Their pins all lie on one edge, on M4.
+
+=================  ===============  ===========================  ======  ==========
+Memory             Instance         Lower left (um)              Orient  Pins face
+=================  ===============  ===========================  ======  ==========
+fakeram7_128x64    u_coef_mem       (1.080, 80.976)              MY      east
+fakeram7_64x21     u_tap_mem        (79.191, 1.104)              R0      west
+fakeram7_64x21     u_surv_mem1      (137.590, 75.312)            R0      west
+fakeram7_64x21     u_surv_mem0      (137.590, 61.920)            R0      west
+=================  ===============  ===========================  ======  ==========
+
+The coefficient memory sits flush with the northwest corner of the core,
+mirrored so that its pins face the front end. The tap memory sits on the
+south edge under the FFE, with its pins toward the tap loader. A quarter turn
+would lay its M4 supply straps parallel to the M5 straps that join them to
+the grid, so it faces west and not north. The survivor memories are stacked
+on the east edge below the keep-out, with their pins toward the traceback.
+A soft blockage of 3.24 um along each pin edge keeps room for the hold
+buffers of the memory inputs.
+
+The sample pins lie on the west edge below the coefficient memory, the
+phase pins on the north edge just east of it, the decision pins on the east
+edge below the survivor memories, and the AHB, clock, reset and scan pins on
+the south edge, with ``clk`` at its centre. Pins are on M4 on the east and
+west edges and on M5 on the north and south edges.
+
+6.3 Power and IR budget
+-----------------------
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has rails on
+M1 and M2, straps on M5 and M6 at a pitch of 5.4 um and on M7 at 10.8 um,
+and a mesh of 1.6 um straps on M8 and M9 at 21.6 um, with the supply pins on
+M9. Each memory joins the grid from its M4 straps through M5 straps of its
+own at 2.16 um. The vias from M6 to M7 and from M8 to M9 use a wider cut
+pitch than the defaults, which break the kit's spacing rules. The static drop budget
+on each rail is 3% of 0.63 V, which is 18.9 mV, with the slice's power at the
+slow corner plus 1.5 mW on the 128x64 memory and 0.6 mW on each 64x21.
+
+7 Timing budgets
+================
+
+Every target holds at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
+30 ps of setup uncertainty, and hold also at the fast corner with 8 ps. The
+SRAM views are typical only, so they are derated by 10%, and figures that
+rest on them are estimates. Port budgets count from the mean clock arrival at
+the port registers. The budgets left inside the block are shown in the
+following table.
+
+==========================  ======================  ===========================
+Path                        Outside                 Inside
+==========================  ======================  ===========================
+smp_* to first flop         450 ps                  1250 - 450 - 30 = 770 ps
+phase to first flop         550 ps                  1250 - 550 - 30 = 670 ps
+last flop to dec_*          450 ps                  1250 - 450 - 30 = 770 ps
+ahb_* and hresetn           2000 ps each way        4000 - 2000 - 30 = 1970 ps
+State metric loop           none                    1220 ps less the flop
+Coefficient memory read     none                    218 ps typical, registered
+==========================  ======================  ===========================
+
+LVT is the default flavour. SLVT is held to 28% of the cells and spent on the
+state metric loop first. The loop's worst slack and its Vt mix are reported
+apart from the rest.
+
+8 Size
+======
+
+The plan assumed about 40,000 synthesized cells. The candidate tap counts
+from 7 to 15 synthesized to 59,662 to 73,212 cells, and one trial placement
+gave 0.944 placed cells for each synthesized one, so every candidate lies
+above the planned 50,000 placed cells. FFE_TAPS is therefore 7, the nearest.
+The run record of the choice has the figures of every candidate. At 7 taps
+the slice has 56,318 placed cells before the clock tree.
+
+Synthesis uses the LVT and RVT cells only, because with SLVT offered the
+mapper took SLVT for 42% of the cells. The state metric loop keeps 360 ps of
+slack at placement with LVT and RVT, so no SLVT is spent yet.
+
+9 Verification
+==============
+
+The testbench is self-checking and compares every decision beat with the
+reference model. The model generates each case as a script of sample beats
+and AHB accesses with its expected decisions, and the testbench adds
+directed runs for the resets and the bus. Its runs are listed in the
+following table.
+
+========================  ====================================================
+Run                       Contents
+========================  ====================================================
+workload                  24 back-to-back 50G blocks, throughput, power
+sustained10g              12 back-to-back 10G blocks, throughput
+gaps                      gaps inside and between blocks, both modes
+abort-runctl              aborted blocks, stray beats, run cleared and set
+modechange-payload10g     mode and profile change, PAYLOAD at 10G
+regs-coef-ahb_rules       register map, memory halves, bus rules and errors
+corereset-core_reset      core reset in a block, memories kept
+core_reset                1 ns core reset pulses across accesses
+fabric_reset (two runs)   fabric reset across accesses and in traffic
+test_mode                 rst_n as a synchronous reset in test mode
+stress50-stress10         random samples, phases, coefficients and taps
+========================  ====================================================
+
+The stress cases saturate the front end and the FFE, tie ACS candidates and
+wrap the state metrics, so that a fault in the arithmetic changes the
+decisions. The sign-off command also runs coverage and mutants on these
+runs.
