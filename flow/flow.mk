@@ -24,7 +24,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD_BATCH = openroad -exit -no_init -threads 4
 PYTHON_EXE    ?= python3
 
-.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-route flow-final
+.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-grt flow-route flow-final
 .PHONY: floorplan-check flow-image flow-clean
 
 # ===========================================================================
@@ -47,6 +47,9 @@ flow-place:
 
 flow-cts:
 	$(ORFS) cts
+
+flow-grt:
+	$(ORFS) grt
 
 flow-route:
 	$(ORFS) route

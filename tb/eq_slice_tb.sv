@@ -27,7 +27,7 @@ module eq_slice_tb;
   localparam logic [11:0] FFE_TAPS = 12'h800;
 
   localparam logic [31:0] BM_SHIFT_RESET = 32'h0000_0606;
-  localparam logic [31:0] PAYLOAD_RESET  = 32'h0000_0C08;
+  localparam logic [31:0] PAYLOAD_RESET  = 32'h0000_0808;
 
   localparam int OKAY  = 0;
   localparam int ERROR = 1;
@@ -264,6 +264,10 @@ module eq_slice_tb;
     logic [31:0] value;
     int          resp;
     logic [31:0] rdata;
+    int          want;
+    bit          compare;
+    logic [31:0] expected;
+    string       what;
   } ahb_op_t;
 
   ahb_op_t ops [$];
@@ -276,16 +280,20 @@ module eq_slice_tb;
 
   function automatic ahb_op_t op_read(logic [11:0] address);
     ahb_op_t o;
-    o.write   = 1'b0;
-    o.address = address;
-    o.wdata   = '0;
-    o.size    = 3'd2;
-    o.trans   = 2'b10;
-    o.poll    = 1'b0;
-    o.mask    = '0;
-    o.value   = '0;
-    o.resp    = ABORT;
-    o.rdata   = '0;
+    o.write    = 1'b0;
+    o.address  = address;
+    o.wdata    = '0;
+    o.size     = 3'd2;
+    o.trans    = 2'b10;
+    o.poll     = 1'b0;
+    o.mask     = '0;
+    o.value    = '0;
+    o.resp     = ABORT;
+    o.rdata    = '0;
+    o.want     = -1;
+    o.compare  = 1'b0;
+    o.expected = '0;
+    o.what     = "";
     return o;
   endfunction
 
@@ -317,10 +325,11 @@ module eq_slice_tb;
     bus_owner = 0;
   endtask
 
+  // No transfer wanted: IDLE or BUSY with random select, address and control
   function automatic void ahb_drive_idle();
     ahb_hsel   = 1'($urandom);
     ahb_haddr  = 12'($urandom);
-    ahb_htrans = 2'b00;
+    ahb_htrans = {1'b0, hresetn === 1'b1 && $urandom_range(0, 1) != 0};
     ahb_hwrite = 1'($urandom);
     ahb_hsize  = 3'($urandom);
   endfunction
@@ -350,6 +359,13 @@ module eq_slice_tb;
   // Returns at the falling edge of the last data phase, or at the first
   // falling edge that sees a fabric reset.
   task automatic ahb_execute(longint poll_limit = 100000);
+    master_busy = 1'b1;
+    ahb_execute_ops(poll_limit);
+    master_busy = 1'b0;
+    master_end  = hclk_cycle;
+  endtask
+
+  task automatic ahb_execute_ops(longint poll_limit);
     int     issue      = 0;
     int     ap         = -1;
     int     dp         = -1;
@@ -418,6 +434,11 @@ module eq_slice_tb;
         finish_run();
       end
 
+      // write data holds for its data phase, anything goes otherwise
+      if (dp < 0 || !ops[dp].write) begin
+        ahb_hwdata = $urandom;
+      end
+
       // address phase for the end of this cycle
       if (ap < 0) begin
         if (dp >= 0 && ops[dp].poll && blocked && done_now) begin
@@ -475,6 +496,57 @@ module eq_slice_tb;
       end
     end
   endtask
+
+  // Between accesses the bus carries random address, control and data with
+  // IDLE or BUSY, changing every cycle. The cycle in which the master returns
+  // is left alone, because a write's data phase may still be running.
+  bit     master_busy = 1'b0;
+  longint master_end  = -1;
+
+  always @(negedge hclk) begin
+    #(0.05);
+    if (!master_busy && hclk_cycle != master_end) begin
+      ahb_drive_idle();
+      ahb_hwdata = $urandom;
+    end
+  end
+
+  // A master in reset drives IDLE
+  always @(negedge hresetn) begin
+    ahb_htrans = 2'b00;
+  end
+
+  // Checked batch: each op with want >= 0 must get that response, and a
+  // compared read must return its expected value
+  task automatic ahb_checked(string what = "");
+    ahb_execute();
+    foreach (ops[i]) begin
+      if (ops[i].want >= 0 && ops[i].resp != ops[i].want) begin
+        fail($sformatf("%s%s%s %03h%s: %s, expected %s", what, ops[i].what, access_name(ops[i].write),
+                       ops[i].address, ops[i].write ? $sformatf(" = %08h", ops[i].wdata) : "",
+                       resp_name(ops[i].resp), resp_name(ops[i].want)));
+      end else if (ops[i].compare && ops[i].resp == OKAY && ops[i].rdata !== ops[i].expected) begin
+        fail($sformatf("%s%sread %03h: %08h, expected %08h", what, ops[i].what, ops[i].address,
+                       ops[i].rdata, ops[i].expected));
+      end
+    end
+  endtask
+
+  function automatic ahb_op_t op_check(logic [11:0] address, logic [31:0] value);
+    ahb_op_t o;
+    o          = op_read(address);
+    o.want     = OKAY;
+    o.compare  = 1'b1;
+    o.expected = value;
+    return o;
+  endfunction
+
+  function automatic ahb_op_t op_store(logic [11:0] address, logic [31:0] data, int want = OKAY);
+    ahb_op_t o;
+    o      = op_write(address, data);
+    o.want = want;
+    return o;
+  endfunction
 
   // Single accesses
   task automatic ahb_single(ahb_op_t o, output int resp, output logic [31:0] rdata);
@@ -708,20 +780,31 @@ module eq_slice_tb;
   realtime     last_beat_time = 0.0;
   logic [7:0]  last_block_tag;
 
-  // Core reset windows, counted in clk edges
+  // Core reset windows, counted in clk edges. In test mode rst_n is a
+  // synchronous reset, so only a rising edge that sees it low counts.
   int since_fall = 1000;
   int since_rise = 1000;
+  bit reset_edge = 1'b0;
 
   always @(negedge rst_n) begin
-    since_fall = 0;
-    dec_cut    = 1'b1;
+    if (test_mode !== 1'b1) begin
+      since_fall = 0;
+      dec_cut    = 1'b1;
+    end
   end
 
   always @(posedge rst_n) begin
-    since_rise = 0;
+    if (test_mode !== 1'b1) begin
+      since_rise = 0;
+    end
   end
 
   always @(posedge clk) begin
+    reset_edge = (test_mode === 1'b1 && rst_n !== 1'b1);
+    if (reset_edge) begin
+      since_rise = 0;
+      dec_cut    = 1'b1;
+    end
     if (since_fall < 1000) begin
       since_fall++;
     end
@@ -820,7 +903,8 @@ module eq_slice_tb;
         fail($sformatf("decision outputs unknown: valid %b bits %b first %b last %b tag %h",
                        dec_valid, dec_bits, dec_first, dec_last, dec_tag));
       end else if (dec_valid) begin
-        if (since_fall >= 4 && (rst_n !== 1'b1 || since_rise <= 3)) begin
+        if (test_mode === 1'b1 ? (reset_edge || since_rise <= 3)
+                               : (since_fall >= 4 && (rst_n !== 1'b1 || since_rise <= 3))) begin
           fail("dec_valid while the core is in reset");
         end
         decision_beat();
@@ -981,10 +1065,9 @@ module eq_slice_tb;
 
   task automatic run_case(string name, bit traffic = 1'b0);
     logic [63:0] e;
-    int          resp;
-    logic [31:0] rdata;
     logic [31:0] last;
     int          index;
+    int          batch;
     real         figure;
 
     if (!load_case(name)) begin
@@ -1015,27 +1098,30 @@ module eq_slice_tb;
           drive_beat(e[24], e[25], e[21:16], e[15:0]);
         end
 
-        4'h1: begin
+        // consecutive accesses go out pipelined, in batches of random length
+        4'h1, 4'h2: begin
           @(negedge clk);
           drive_gap();
-          ahb_single(op_write(e[43:32], e[31:0]), resp, rdata);
-          if (resp != int'(e[48])) begin
-            fail($sformatf("%s entry %0d: write %03h = %08h: %s, expected %s", name, index,
-                           e[43:32], e[31:0], resp_name(resp), resp_name(int'(e[48]))));
+          batch = $urandom_range(1, 8);
+          ops.delete();
+          forever begin
+            e = script_mem[index];
+            if (e[63:60] == 4'h1) begin
+              ops.push_back(op_store(e[43:32], e[31:0], int'(e[48])));
+            end else begin
+              ops.push_back(op_read(e[43:32]));
+              ops[ops.size() - 1].want     = int'(e[48]);
+              ops[ops.size() - 1].compare  = e[49];
+              ops[ops.size() - 1].expected = e[31:0];
+            end
+            ops[ops.size() - 1].what = $sformatf("entry %0d: ", index);
+            if (ops.size() >= batch || !(script_mem[index + 1][63:60] inside {4'h1, 4'h2})) begin
+              break;
+            end
+            index++;
           end
-        end
-
-        4'h2: begin
-          @(negedge clk);
-          drive_gap();
-          ahb_single(op_read(e[43:32]), resp, rdata);
-          if (resp != int'(e[48])) begin
-            fail($sformatf("%s entry %0d: read %03h: %s, expected %s", name, index,
-                           e[43:32], resp_name(resp), resp_name(int'(e[48]))));
-          end else if (e[49] && resp == OKAY && rdata !== e[31:0]) begin
-            fail($sformatf("%s entry %0d: read %03h: %08h, expected %08h", name, index,
-                           e[43:32], rdata, e[31:0]));
-          end
+          ahb_checked({name, " "});
+          repeat ($urandom_range(0, 2)) @(negedge hclk);
         end
 
         4'h3: begin
@@ -1157,7 +1243,7 @@ module eq_slice_tb;
     int          length;
     string       extra;
 
-    kind = $urandom_range(0, 7);
+    kind = $urandom_range(0, 9);
     case (kind)
       0, 1: begin
         first = known_register($urandom_range(0, 31));
@@ -1179,6 +1265,32 @@ module eq_slice_tb;
           reg_expect_error(BM_SHIFT, 1'b1, ~shadow_bm_shift);
           reg_check(BM_SHIFT, shadow_bm_shift, "background ");
         end
+      end
+      8, 9: begin
+        // pipelined mix of reads, CTRL rewrites and, while running, refused writes
+        ops.delete();
+        repeat ($urandom_range(2, 6)) begin
+          case ($urandom_range(0, 4))
+            0, 1: begin
+              first = known_register($urandom_range(0, 31));
+              ops.push_back(op_check(first, shadow_value(first)));
+            end
+            2: begin
+              ops.push_back(op_read(STATUS));
+              ops[ops.size() - 1].want = OKAY;
+            end
+            3: begin
+              ops.push_back(op_store(CTRL, shadow_ctrl | (32'($urandom) & 32'hFFFF_FFF8)));
+            end
+            default: begin
+              if (shadow_ctrl[0]) begin
+                ops.push_back(op_store(BM_SHIFT, ~shadow_bm_shift, ERROR));
+              end
+              ops.push_back(op_check(BM_SHIFT, shadow_bm_shift));
+            end
+          endcase
+        end
+        ahb_checked("background batch: ");
       end
       default: begin
         // hresetn at some cycle of a core access, then a different register
@@ -1230,20 +1342,23 @@ module eq_slice_tb;
   // Directed runs: common pieces
   // ===========================================================================
 
-  // Known, distinct contents in every register and in a few memory words
+  // Known, distinct contents in every register and in a few memory words,
+  // written pipelined
   task automatic fill_registers();
-    reg_write(CTRL, 32'h0000_0004);
-    reg_write(BM_SHIFT, 32'h0000_0A03);
-    reg_write(PAYLOAD, 32'h0000_0D0B);
+    ops.delete();
+    ops.push_back(op_store(CTRL, 32'h0000_0004));
+    ops.push_back(op_store(BM_SHIFT, 32'h0000_0A03));
+    ops.push_back(op_store(PAYLOAD, 32'h0000_0D0B));
     for (int i = 0; i < 8; i++) begin
-      reg_write(LEVELS + 12'(4 * i), 32'h1F2E_3D4C ^ (32'h0101_0101 * i) ^ 32'h8000_0000);
+      ops.push_back(op_store(LEVELS + 12'(4 * i), 32'h1F2E_3D4C ^ (32'h0101_0101 * i) ^ 32'h8000_0000));
     end
     for (int i = 0; i < 8; i++) begin
-      reg_write(FE_COEF + 12'(4 * i), 32'h2468_ACE0 + 32'h1357_9BDF * i);
+      ops.push_back(op_store(FE_COEF + 12'(4 * i), 32'h2468_ACE0 + 32'h1357_9BDF * i));
     end
     for (int i = 0; i < 4; i++) begin
-      reg_write(FFE_TAPS + 12'(4 * i), (32'h0012_3456 + 32'h0004_3210 * i) & 32'h001F_FFFF);
+      ops.push_back(op_store(FFE_TAPS + 12'(4 * i), (32'h0012_3456 + 32'h0004_3210 * i) & 32'h001F_FFFF));
     end
+    ahb_checked("filling registers: ");
   endtask
 
   task automatic check_counters(logic [31:0] opened, logic [31:0] aborted, logic [31:0] dropped, string what);
@@ -1252,26 +1367,30 @@ module eq_slice_tb;
     reg_check(DROPPED, dropped, what);
   endtask
 
-  // Every register and every memory word written so far
+  // Every register and every memory word written so far, read pipelined
   task automatic check_all(string what, logic [31:0] status);
-    reg_check(CTRL, shadow_ctrl, what);
-    reg_check(STATUS, status, what);
-    reg_check(BM_SHIFT, shadow_bm_shift, what);
-    reg_check(PAYLOAD, shadow_payload, what);
-    check_counters(0, 0, 0, what);
+    ops.delete();
+    ops.push_back(op_check(CTRL, shadow_ctrl));
+    ops.push_back(op_check(STATUS, status));
+    ops.push_back(op_check(BM_SHIFT, shadow_bm_shift));
+    ops.push_back(op_check(PAYLOAD, shadow_payload));
+    ops.push_back(op_check(OPENED, 32'h0));
+    ops.push_back(op_check(ABORTED, 32'h0));
+    ops.push_back(op_check(DROPPED, 32'h0));
     for (int i = 0; i < 8; i++) begin
-      reg_check(LEVELS + 12'(4 * i), shadow_levels[i], what);
+      ops.push_back(op_check(LEVELS + 12'(4 * i), shadow_levels[i]));
     end
     for (int i = 0; i < 256; i++) begin
       if (known_coef[i]) begin
-        reg_check(FE_COEF + 12'(4 * i), shadow_coef[i], what);
+        ops.push_back(op_check(FE_COEF + 12'(4 * i), shadow_coef[i]));
       end
     end
     for (int i = 0; i < 64; i++) begin
       if (known_taps[i]) begin
-        reg_check(FFE_TAPS + 12'(4 * i), shadow_taps[i], what);
+        ops.push_back(op_check(FFE_TAPS + 12'(4 * i), shadow_taps[i]));
       end
     end
+    ahb_checked(what);
   endtask
 
   // Access targets of the reset sweeps, each written then read
@@ -1461,18 +1580,21 @@ module eq_slice_tb;
     reg_write(STATUS, 32'h8);
   endtask
 
-  // A plain configuration for blocks whose decisions are only framed
+  // A plain configuration of one mode and profile 0: unit front-end
+  // coefficient 0, unit tap 0, levels -64 for a symbol of 0 and +64 for 1
   task automatic simple_setup(bit mode);
+    ops.delete();
     for (int p = 0; p < 64; p++) begin
-      reg_write(FE_COEF + 12'(8 * (64 * int'(mode) + p)), 32'h0000_0100);
-      reg_write(FE_COEF + 12'(8 * (64 * int'(mode) + p)) + 12'h4, 32'h0);
+      ops.push_back(op_store(FE_COEF + 12'(8 * (64 * int'(mode) + p)), 32'h0000_0100));
+      ops.push_back(op_store(FE_COEF + 12'(8 * (64 * int'(mode) + p)) + 12'h4, 32'h0));
     end
     for (int w = 0; w < 16; w++) begin
-      reg_write(FFE_TAPS + 12'(4 * (32 * int'(mode) + w)), w == 0 ? 32'h0000_0100 : 32'h0);
+      ops.push_back(op_store(FFE_TAPS + 12'(4 * (32 * int'(mode) + w)), w == 0 ? 32'h0000_0100 : 32'h0));
     end
     for (int i = 0; i < 4; i++) begin
-      reg_write(LEVELS + 12'(16 * int'(mode) + 4 * i), i < 2 ? 32'hC0C0_C0C0 : 32'h4040_4040);
+      ops.push_back(op_store(LEVELS + 12'(16 * int'(mode) + 4 * i), i < 2 ? 32'hC0C0_C0C0 : 32'h4040_4040));
     end
+    ahb_checked("plain configuration: ");
   endtask
 
   task automatic send_block(bit mode, int beats = -1);
@@ -1585,6 +1707,217 @@ module eq_slice_tb;
   endtask
 
   // ===========================================================================
+  // Directed run: test mode
+  // ===========================================================================
+
+  // With the plain configuration and samples of +64 or -64 only, the path of
+  // the sent symbols has metric 0 and every other path is worse, so each
+  // decision is the sign of its sample. 50G: step j holds beat j. 10G: symbol
+  // m is the later sample of beat m.
+  int planned = 0;
+
+  function automatic void expect_start();
+    foreach (expect_mem[i]) expect_mem[i] = EXPECT_END;
+    planned        = 0;
+    expect_index   = 0;
+    mismatches     = 0;
+    block_count    = 0;
+    beat_count     = 0;
+    free_decisions = 1'b0;
+    expect_on      = 1'b1;
+  endfunction
+
+  task automatic send_known_block(bit mode, logic [7:0] tag);
+    logic [15:0] data [128];
+    int          count;
+    int          step;
+    logic [1:0]  bits;
+
+    count = mode ? 128 : 64;
+    for (int k = 0; k < count; k++) begin
+      data[k] = {($urandom_range(0, 1) != 0) ? 8'h40 : 8'hC0, ($urandom_range(0, 1) != 0) ? 8'h40 : 8'hC0};
+    end
+    for (int i = 0; i < 48; i++) begin
+      step = i + (mode ? int'(shadow_payload[12:8]) : int'(shadow_payload[4:0]));
+      if (mode) begin
+        bits = {~data[2 * step + 1][15], ~data[2 * step][15]};
+      end else begin
+        bits = {~data[step][15], ~data[step][7]};
+      end
+      expect_mem[planned] = {16'h0, tag, 4'h0, i == 47, i == 0, bits};
+      planned++;
+    end
+    expect_mem[planned] = EXPECT_END;
+    for (int k = 0; k < count; k++) begin
+      @(negedge clk);
+      drive_beat(1'b1, k == 0, 6'($urandom), data[k]);
+    end
+    @(negedge clk);
+    drive_gap();
+  endtask
+
+  task automatic expect_drain(string what);
+    for (int i = 0; i < 1000 && expect_index < planned; i++) begin
+      @(negedge clk);
+    end
+    repeat (100) @(negedge clk);
+    if (expect_index != planned) begin
+      fail($sformatf("%s: %0d of %0d decision beats seen", what, expect_index, planned));
+    end else begin
+      note($sformatf("%s: %0d decision beats checked, %0d mismatches", what, beat_count, mismatches));
+    end
+  endtask
+
+  // rst_n low from 0.1 ns after a falling clk edge, so that a pulse of up to
+  // 0.5 ns covers no rising edge
+  task automatic short_pulse(real width = 0.4);
+    @(negedge clk);
+    #(0.1);
+    core_pulse(width);
+  endtask
+
+  task automatic test_mode_pulses();
+    logic [31:0] last;
+
+    simple_setup(1'b1);
+    reg_write(CTRL, 32'h3);
+    status_poll(32'h3, 32'h3, 200, last);
+    reg_write(STATUS, 32'h8);
+    reg_check(STATUS, 32'h3, "test mode, running: ");
+
+    // a pulse while idle, during an access, during beats and during decisions
+    short_pulse();
+    repeat (8) @(negedge clk);
+    reg_check(CTRL, 32'h3, "after a 0.4 ns rst_n pulse in test mode: ");
+    reg_check(STATUS, 32'h3, "after a 0.4 ns rst_n pulse in test mode: ");
+    fork
+      reg_check(LEVELS + 12'h014, shadow_levels[5], "read across a 0.4 ns rst_n pulse in test mode: ");
+      begin
+        repeat (3) @(negedge clk);
+        short_pulse();
+      end
+    join
+    fork
+      send_known_block(1'b1, 8'd0);
+      begin
+        repeat (40) @(negedge clk);
+        short_pulse();
+        repeat (50) @(negedge clk);
+        short_pulse(0.2);
+      end
+    join
+    send_known_block(1'b1, 8'd1);
+    for (int i = 0; i < 1000 && !(dec_valid && dec_first && dec_tag == 8'd1); i++) begin
+      @(negedge clk);
+    end
+    repeat (10) @(negedge clk);
+    short_pulse();
+    expect_drain("blocks across 0.4 ns rst_n pulses in test mode");
+    reg_check(CTRL, 32'h3, "after rst_n pulses in test mode: ");
+    reg_check(STATUS, 32'h3, "after rst_n pulses in test mode: ");
+    check_counters(2, 0, 0, "after rst_n pulses in test mode: ");
+  endtask
+
+  // rst_n low across two rising clk edges during decisions, with a start in
+  // every cycle. The first edge that sees rst_n low cuts the decisions. The
+  // core leaves reset at the first rising edge that sees rst_n high, so all
+  // 12 starts from that edge on are dropped with run cleared, and an access
+  // issued as soon as STATUS shows bit 2 low again is taken.
+  task automatic test_mode_reset();
+    int          resp;
+    logic [31:0] rdata;
+    int          start;
+
+    expect_on      = 1'b0;
+    free_decisions = 1'b1;
+    send_block(1'b1);
+    for (int i = 0; i < 1000 && !(dec_valid && dec_first); i++) begin
+      @(negedge clk);
+    end
+    repeat (10) @(negedge clk);
+
+    // beats seen up to this falling edge are counted before rst_n falls
+    @(negedge clk);
+    #(0.05);
+    start = beat_count;
+    fork
+      begin
+        #(0.05);
+        rst_n = 1'b0;
+        @(posedge clk);
+        @(posedge clk);
+        #(RELEASE_DELAY);
+        rst_n = 1'b1;
+      end
+      begin
+        for (int i = 0; i < 14; i++) begin
+          drive_beat(1'b1, 1'b1, 6'($urandom), 16'($urandom));
+          @(negedge clk);
+        end
+        drive_gap();
+      end
+      begin
+        @(posedge rst_n);
+        after_core_reset("reset across two rising clk edges in test mode");
+      end
+    join
+    if (beat_count != start) begin
+      fail($sformatf("%0d decision beats after a reset in test mode cut the block", beat_count - start));
+    end
+    expect_start();
+    shadow_core_reset();
+    reg_read(DROPPED, resp, rdata);
+    if (resp != OKAY || rdata !== 32'h000C_0000) begin
+      fail($sformatf("12 starts from the first rising clk edge with rst_n high in test mode: DROPPED %08h (%s), expected 000c0000",
+                     rdata, resp_name(resp)));
+    end
+    reg_check(CTRL, 32'h0, "after a reset across two rising clk edges in test mode: ");
+    reg_check(STATUS, 32'h8, "after a reset across two rising clk edges in test mode: ");
+    reg_check(OPENED, 32'h0, "after a reset across two rising clk edges in test mode: ");
+    reg_check(ABORTED, 32'h0, "after a reset across two rising clk edges in test mode: ");
+    reg_write(STATUS, 32'h8);
+  endtask
+
+  // Back in functional mode a pulse between rising edges resets the core
+  task automatic test_mode_leave();
+    logic [31:0] last;
+
+    test_mode = 1'b0;
+    reg_write(CTRL, 32'h1);
+    status_poll(32'h3, 32'h3, 200, last);
+    @(posedge clk);
+    #(0.1);
+    core_pulse(1.0);
+    after_core_reset("1 ns rst_n pulse between rising clk edges after test mode");
+    shadow_core_reset();
+    reg_check(CTRL, 32'h0, "after a 1 ns rst_n pulse after test mode: ");
+    reg_check(STATUS, 32'h8, "after a 1 ns rst_n pulse after test mode: ");
+    reg_write(STATUS, 32'h8);
+
+    simple_setup(1'b0);
+    reg_write(CTRL, 32'h1);
+    status_poll(32'h3, 32'h3, 200, last);
+    expect_start();
+    send_known_block(1'b0, 8'd0);
+    send_known_block(1'b0, 8'd1);
+    expect_drain("blocks in functional mode after test mode");
+    reg_write(CTRL, 32'h0);
+    status_poll(32'h1, 32'h0, 1000, last);
+    check_counters(2, 0, 0, "functional mode after test mode: ");
+  endtask
+
+  task automatic test_test_mode();
+    note("test mode");
+    test_mode = 1'b1;
+    power_up();
+    expect_start();
+    test_mode_pulses();
+    test_mode_reset();
+    test_mode_leave();
+    expect_on = 1'b0;
+  endtask
+
+  // ===========================================================================
   // Directed run: fabric reset alone
   // ===========================================================================
 
@@ -1666,6 +1999,86 @@ module eq_slice_tb;
     end
   endtask
 
+  // A write cut by hresetn takes effect at its own address, with its own
+  // data, or not at all, and never at the address of the transfer taken in
+  // the first cycle after the reset. Each point is repeated with resets of
+  // one and two cycles, asserted early and late in the cycle, followed by a
+  // read or a write, and the idle cycles before it step through the five
+  // phases of hclk against clk.
+  task automatic fabric_write_target();
+    int          length;
+    logic [11:0] first;
+    logic [11:0] second;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    int          resp;
+    int          points;
+    int          changed;
+    int          resets;
+    real         offset;
+    string       what;
+    string       extra;
+
+    measure_access(BM_SHIFT, length);
+    points  = 0;
+    changed = 0;
+    for (int pair = 0; pair < 2 * TARGETS; pair++) begin
+      first  = target_address(pair % TARGETS);
+      second = target_address((pair % TARGETS + 1 + pair / TARGETS) % TARGETS);
+      for (int cycle = -1; cycle <= length + 1; cycle++) begin
+        for (int variant = 0; variant < 8; variant++) begin
+          resets = 1 + variant % 2;
+          offset = ((variant / 2) % 2 != 0) ? 3.1 : 0.9;
+          old_value = shadow_value(first);
+          new_value = target_flip(pair % TARGETS, old_value);
+          if (shadow_value(second) == (new_value & field_mask(second))) begin
+            reg_write(second, target_flip((pair % TARGETS + 1 + pair / TARGETS) % TARGETS, shadow_value(second)));
+          end
+          what = $sformatf("%0d-cycle fabric reset %0.1f ns into cycle %0d of write %03h, then %s",
+                           resets, offset, cycle, first, access_name(variant >= 4));
+          repeat ((variant + cycle + 1) % 5) @(negedge hclk);
+          fork
+            ahb_single(op_write(first, new_value), resp, rdata);
+            begin
+              @(negedge hclk);
+              fabric_reset_at(cycle, resets, offset);
+            end
+          join
+
+          // the second register rewritten before it is read
+          if (variant >= 4) begin
+            ahb_single(op_write(second, shadow_value(second)), resp, rdata);
+            if (resp != OKAY) begin
+              fail($sformatf("%s: write %03h in the first cycle after it: %s", what, second, resp_name(resp)));
+            end
+          end
+          reg_read(second, resp, rdata);
+          if (resp != OKAY) begin
+            fail($sformatf("%s: read %03h: %s", what, second, resp_name(resp)));
+          end else if (rdata !== shadow_value(second)) begin
+            extra = "";
+            if (rdata === (new_value & field_mask(second))) begin
+              extra = ", the data of the interrupted write";
+            end
+            fail($sformatf("%s: %03h reads %08h, expected %08h%s", what, second, rdata,
+                           shadow_value(second), extra));
+          end
+          reg_read(first, resp, rdata);
+          if (resp == OKAY && rdata === (new_value & field_mask(first))) begin
+            shadow_write(first, new_value);
+            changed++;
+          end else if (resp != OKAY || rdata !== old_value) begin
+            fail($sformatf("%s: %03h reads %08h (%s), expected %08h or %08h", what, first, rdata,
+                           resp_name(resp), old_value, new_value & field_mask(first)));
+          end
+          points++;
+        end
+      end
+    end
+    note($sformatf("interrupted writes: %0d points, %0d took effect", points, changed));
+  endtask
+
   // The acknowledge of an interrupted access must not answer the next one
   task automatic fabric_old_ack();
     int          length;
@@ -1723,6 +2136,7 @@ module eq_slice_tb;
     fabric_first_access();
     fabric_sweep();
     fabric_old_ack();
+    fabric_write_target();
     if (!$value$plusargs("traffic=%s", traffic)) begin
       traffic = "workload";
     end
@@ -1769,6 +2183,7 @@ module eq_slice_tb;
     reg_check(BM_SHIFT, 32'h0000_0A03, "after accesses of other sizes: ");
 
     // transfers that are not taken
+    master_busy = 1'b1;
     @(negedge hclk);
     ahb_drive_address(op_write(BM_SHIFT, 0));
     ahb_hsel = 1'b0;
@@ -1784,6 +2199,7 @@ module eq_slice_tb;
     hready_hold = 1'b0;
     ahb_hwdata  = 32'h0000_0707;
     ahb_drive_idle();
+    master_busy = 1'b0;
     repeat (2) @(negedge hclk);
     reg_check(BM_SHIFT, 32'h0000_0A03, "after transfers with hsel 0, BUSY or hready 0: ");
 
@@ -1914,6 +2330,8 @@ module eq_slice_tb;
         test_fabric_reset();
       end else if (items[i] == "ahb_rules") begin
         test_ahb_rules();
+      end else if (items[i] == "test_mode") begin
+        test_test_mode();
       end else begin
         run_case(items[i]);
       end
