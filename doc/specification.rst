@@ -337,3 +337,18 @@ The stress cases saturate the front end and the FFE, tie ACS candidates and
 wrap the state metrics, so that a fault in the arithmetic changes the
 decisions. The sign-off command also runs coverage and mutants on these
 runs.
+
+The mutant check caught every one of its 30 general mutants and 17 of its 20
+control mutants in the last run. The three survivors are these:
+
+* the memory engine's state after an FFE_TAPS write held at the read state.
+  The engine then passes two idle states before it is free again, and no
+  request can reach it sooner through the synchronizers, so no port shows it;
+* a bit of the count that holds busy across the front end's and the FFE's
+  internal stages. It shortens busy by a cycle only in a window that no AHB
+  access can hit at a known cycle;
+* the held transfer address captured on every ``hclk`` cycle instead of once
+  per transfer. The address register behind it changes only when a transfer
+  is taken, which cannot happen while an access to the core is in progress.
+
+They are listed as open until a test or a proof settles them.
