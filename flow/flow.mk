@@ -13,7 +13,9 @@ FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/eq_slice/$(FLOW_VARIANT)
 # addition goes on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own makefile runs its stages one at a time, also when this one
+# runs with several jobs
+ORFS = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
          WORK_HOME=$(FLOW_WORK) \
          FLOW_VARIANT=$(FLOW_VARIANT) \
