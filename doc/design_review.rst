@@ -14,8 +14,9 @@ by working concrete cases through it: ordinary operation, limits, errors, mode
 changes, resets of each domain and the timing, area and power budgets. Each
 fault below was shown with a failing case, and the plan was fixed before the
 RTL was written. A second reading of the plan added the cases R2-1 to R2-5. The
-last column names the testbench run, model check or flow run that covers the
-fault. Testbench runs are named by their ``+test`` argument.
+last column names the testbench case or run, model check or flow run that
+covers the fault. Cases and runs are named as in their ``+test`` argument,
+where one run can hold several cases (``abort-runctl``, for example).
 
 2 Findings
 ==========
@@ -107,7 +108,7 @@ table.
      - The candidate tap counts are synthesized, FFE_TAPS is chosen with the
        placed-to-synthesized ratio of one trial placement, and the outline is
        derived from the netlist at that count.
-     - Run record of the tap count choice (runs/).
+     - Run record R2, Choice of FFE_TAPS.
    * - DR-10
      - 3% of 0.63 V is 18.9 mV, and a drop of 18.95 mV would have met a
        rounded 19 mV budget.
@@ -158,7 +159,7 @@ table.
      - low
      - The bit is write-one-to-clear at any time, and a new reset flag wins
        over a clear in the same cycle. It reads 1 after power-up.
-     - ``core_reset`` (read, clear, read).
+     - ``core_reset`` and ``regs`` (read, clear, read).
 
 3 Cases that held
 =================

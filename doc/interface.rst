@@ -118,11 +118,10 @@ step P+i, with the earlier symbol in ``dec_bits[0]`` and the later symbol in
 ---------------------
 
 Blocks leave in the order in which they opened, less the aborted ones. The
-first decision beat of a block leaves a fixed number of cycles after its last
-beat, the same for every block of a mode and independent of gaps (the figures
-are in the specification). With back-to-back blocks the decisions of one block
-leave every 64 cycles in 50G mode and every 128 cycles in 10G mode, which is
-two symbols per cycle and one symbol per cycle.
+first decision beat of a block leaves 75 cycles after its last beat, in both
+modes and independent of gaps. With back-to-back blocks the decisions of one
+block leave every 64 cycles in 50G mode and every 128 cycles in 10G mode,
+which is two symbols per cycle and one symbol per cycle.
 
 5 Data path
 ===========
@@ -298,8 +297,8 @@ both domains start in reset.
 **BM_SHIFT.** S, the branch-metric shift of each mode, from 0 to 15.
 
 **PAYLOAD.** P, the first payload step of each mode, from 8 to 16. The reset
-values are derived in the specification (section on the payload window) from
-FFE_TAPS = 7.
+values are derived in the eq_slice specification, section 3 (Payload
+window), from FFE_TAPS = 7.
 
 **LEVELS.** The word at 0x100 + 4i holds, for mode i / 4, levels 4 (i mod 4)
 to 4 (i mod 4) + 3, level 4 (i mod 4) + b in bits 8b+7 to 8b. Levels are 8-bit

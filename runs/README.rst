@@ -6,16 +6,16 @@
 eq_slice runs
 ==============
 
-Every flow run that decided something is listed in the following table, with
-its record. Slack is at the slow corner in the flow's own timing (placement
+Every flow run that decided something is listed in the following table. Each
+has a record that carries the run's name in its title. Slack is at the slow corner in the flow's own timing (placement
 parasitics, ideal clocks), and hold at the fast corner. Area is the flow's
 design area of the placed cells and memories. The DRC column stays empty
 until a run reaches detailed routing.
 
-=====  =======  ========  ==========  ======  ======  ======  ========  ===  ========  ======  =====================
-Run    Commit   FFE_TAPS  Stage       WNS ps  TNS ps  Hold    Overflow  DRC  Area um2  Cells   Record
-=====  =======  ========  ==========  ======  ======  ======  ========  ===  ========  ======  =====================
-R1     56149d8  11        placement   +164.6  0       -9.9    0.0997    --   8,487     --      r01_trial.rst
-R2     1359a8b  7 to 15   synthesis   --      --      --      --        --   --        --      r02_ffe_taps.rst
-R3     9e0b816  7         placement   +147.8  0       -10.2   0.195     --   7,670     56,318  r03_placement.rst
-=====  =======  ========  ==========  ======  ======  ======  ========  ===  ========  ======  =====================
+=====  =======  ========  ==========  ======  ======  ======  ========  ===  ========  ======
+Run    Commit   FFE_TAPS  Stage       WNS ps  TNS ps  Hold    Overflow  DRC  Area um2  Cells
+=====  =======  ========  ==========  ======  ======  ======  ========  ===  ========  ======
+R1     56149d8  11        placement   +164.6  0       -9.9    0.0997    --   8,487     --
+R2     1359a8b  7 to 15   synthesis   --      --      --      --        --   --        --
+R3     9e0b816  7         placement   +147.8  0       -10.2   0.195     --   7,670     56,318
+=====  =======  ========  ==========  ======  ======  ======  ========  ===  ========  ======
