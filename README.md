@@ -26,16 +26,16 @@ the following table.
 |---|---|---|---|
 | Core clock | 800 MHz at SS, 0.63 V, 100 C | +147.8 ps worst setup slack at placement (estimated parasitics, ideal clocks) | R3, 9e0b816 |
 | State metric loop | no exception, slack and Vt mix reported | +360.0 ps, 18 cells: 14 LVT, 4 RVT, 0 SLVT (placement) | R3, 9e0b816 |
-| Throughput, 50G | 2 symbols per cycle | 2.000 (bench, workload run) | bench, 9e0b816 |
-| Throughput, 10G | 1 symbol per cycle | 1.000 (bench, sustained10g run) | bench, 9e0b816 |
-| Decisions against the model | bit for bit | 12 bench runs pass | bench, 9e0b816 |
+| Throughput, 50G | 2 symbols per cycle | 2.000 (bench, workload run) | bench, cd32b82 |
+| Throughput, 10G | 1 symbol per cycle | 1.000 (bench, sustained10g run) | bench, cd32b82 |
+| Decisions against the model | bit for bit | 12 bench runs pass; mutants 30 of 30 and 17 of 20 caught | sign-off function checks, cd32b82 |
 | SLVT share | at most 28% | 0% of 56,318 cells | R3, 9e0b816 |
 | Placed cells | about 50,000 | 56,318 before the clock tree | R3, 9e0b816 |
 | Utilization | 54% at the start | 54.0% of the core by synthesized area, 53.2% placed | R3, 9e0b816 |
 | Outline | about 1.4:1 | core 142.0 x 101.5 um, die 144.2 x 103.7 um | R3, 9e0b816 |
 | Keep-out | 15 x 15 um, northeast, no cells, no M1 to M3 | held by the floorplan check | R3, 9e0b816 |
 | Hold | met at SS and FF | not yet measured after the clock tree | |
-| Port budgets | 450 / 550 / 450 ps, 2.0 ns on AHB | constrained; the early sign-off run passes | R3, 9e0b816 |
+| Port budgets | 450 / 550 / 450 ps, 2.0 ns on AHB | constrained; the early sign-off run passes in both modes | R3, a580300 |
 | Static IR drop | 3% per rail | not yet measured | |
 | Sign-off | SIGNOFF PASS | not yet run in full | |
 
