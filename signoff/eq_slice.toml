@@ -71,3 +71,39 @@ output_ns = [0.0, 2.0]
 name      = "hresetn"
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.reset_flag_ack", "u_ahb_slave.xfer_req", "u_core_regs.busy",
+          "u_core_regs.reset_flag", "u_core_regs.xfer_ack", "u_ffe.taps_loaded"]
+reason = "handshake request and acknowledge, core reset flag and its acknowledge, STATUS busy and taps"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through the two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.xfer_addr", "u_ahb_slave.xfer_wdata", "u_ahb_slave.xfer_write"]
+reason = "held request words, read by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.xfer_rdata", "u_core_regs.xfer_error"]
+reason = "held response, read by the fabric side only after the synchronized acknowledge"
+
+# Netlist structure
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave tells transfers from idle cycles by HTRANS[1] alone"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps flops for scan flops after floorplan and stitches the chains after global placement"
