@@ -12,10 +12,11 @@ parasitics, ideal clocks), and hold at the fast corner. Area is the flow's
 design area of the placed cells and memories. The DRC column stays empty
 until a run reaches detailed routing.
 
-=====  =======  ========  ==========  ======  ======  ======  ========  ===  ========  ======
-Run    Commit   FFE_TAPS  Stage       WNS ps  TNS ps  Hold    Overflow  DRC  Area um2  Cells
-=====  =======  ========  ==========  ======  ======  ======  ========  ===  ========  ======
-R1     56149d8  11        placement   +164.6  0       -9.9    0.0997    --   8,487     --
-R2     1359a8b  7 to 15   synthesis   --      --      --      --        --   --        --
-R3     9e0b816  7         placement   +147.8  0       -10.2   0.195     --   7,670     56,318
-=====  =======  ========  ==========  ======  ======  ======  ========  ===  ========  ======
+===  =======  ========  ============  ======  ======  =======  ========  ===  ========  ======
+Run  Commit   FFE_TAPS  Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um2  Cells
+===  =======  ========  ============  ======  ======  =======  ========  ===  ========  ======
+R1   56149d8  11        placement     +164.6  0       -9.9     0.0997    --   8,487     --
+R2   1359a8b  7 to 15   synthesis     --      --      --       --        --   --        --
+R3   9e0b816  7         placement     +147.8  0       -10.2    0.195     --   7,670     56,318
+R4   9e0b816  7         global route  +46.0   0       +20.0    0         --   --        60,024
+===  =======  ========  ============  ======  ======  =======  ========  ===  ========  ======
