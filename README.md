@@ -17,9 +17,9 @@ memories on the east edge and the empty keep-out in the northeast corner.
 ## Status
 
 The RTL passes its testbench bit-exact against the reference model, and the
-design is placed on its floorplan with timing met at placement. It is not
-signed off: the clock tree, routing, GDS and the whole sign-off run have not
-been done yet. The targets and what has been measured so far are listed in
+design is placed on its floorplan with timing met at placement, and after the
+clock tree and global routing in the flow's own timing. It is not signed off:
+detailed routing, GDS and the whole sign-off run have not been done yet. The targets and what has been measured so far are listed in
 the following table.
 
 | Target | Specification | Measured | Run, commit |
@@ -30,11 +30,11 @@ the following table.
 | Throughput, 10G | 1 symbol per cycle | 1.000 (bench, sustained10g run) | bench, cd32b82 |
 | Decisions against the model | bit for bit | 12 bench runs pass; mutants 30 of 30 and 17 of 20 caught | sign-off function checks, cd32b82 |
 | SLVT share | at most 28% | 0% of 56,318 cells | R3, 9e0b816 |
-| Placed cells | about 50,000 | 56,318 before the clock tree | R3, 9e0b816 |
+| Placed cells | about 50,000 | 56,318 before the clock tree, 60,024 with it | R3, R4, 9e0b816 |
 | Utilization | 54% at the start | 54.0% of the core by synthesized area, 53.2% placed | R3, 9e0b816 |
 | Outline | about 1.4:1 | core 142.0 x 101.5 um, die 144.2 x 103.7 um | R3, 9e0b816 |
 | Keep-out | 15 x 15 um, northeast, no cells, no M1 to M3 | held by the floorplan check | R3, 9e0b816 |
-| Hold | met at SS and FF | not yet measured after the clock tree | |
+| Hold | met at SS and FF | +20.0 ps worst at global route (flow timing, estimated parasitics) | R4, 9e0b816 |
 | Port budgets | 450 / 550 / 450 ps, 2.0 ns on AHB | constrained; the early sign-off run passes in both modes | R3, a580300 |
 | Static IR drop | 3% per rail | not yet measured | |
 | Sign-off | SIGNOFF PASS | not yet run in full | |
