@@ -10,7 +10,7 @@ CONFIG     := signoff/eq_slice.toml
 RTL        := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', '@') for a in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: all ci ci-flow model cases-check bench signoff-ci early doc-image clean
+.PHONY: all ci ci-flow signoff model cases-check bench signoff-ci early doc-image clean
 
 all: ci
 
@@ -73,6 +73,17 @@ ci-flow: flow-gp
 
 ci: model cases-check
 	$(MAKE) -j 2 signoff-ci ci-flow
+
+# Whole run from a clean checkout: flow to GDS, sign-off and the own checks
+FLOW_FINAL = $(FLOW_RESULTS)/6_final.odb
+
+signoff: model cases-check
+	$(MAKE) flow-final
+	$(MAKE) floorplan-check FLOW_PLACED=$(FLOW_FINAL)
+	EQ_DB=$(FLOW_FINAL) openroad -exit -no_init scripts/report_loop.tcl
+	$(MAKE) scan-shift CHECKS_DB=$(FLOW_FINAL)
+	$(MAKE) xcheck
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/eq_slice
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/cases $(BUILD)/signoff

@@ -19,7 +19,8 @@ memories on the east edge and the empty keep-out in the northeast corner.
 The RTL passes its testbench bit-exact against the reference model, and the
 design is placed on its floorplan with timing met at placement, and after the
 clock tree and global routing in the flow's own timing. It is not signed off:
-detailed routing, GDS and the whole sign-off run have not been done yet. The targets and what has been measured so far are listed in
+detailed routing, GDS and the whole sign-off run have not been done yet, and
+`make signoff` has not been run to its end. The targets and what has been measured so far are listed in
 the following table.
 
 | Target | Specification | Measured | Run, commit |
@@ -66,6 +67,8 @@ Other targets:
 | `make bench` | builds the testbench with Verilator and runs every run that design.json lists |
 | `make flow-synth`, `flow-floorplan`, `flow-gp`, `flow-place` | runs the flow into `build/flow` |
 | `make floorplan-check` | holds a placed database to the floorplan and scan targets |
+| `make scan-shift`, `make xcheck` | shifts a pattern through every scan chain of a netlist, and runs the RTL from power-up in Icarus with no output unknown after reset |
+| `make signoff` | the whole run from a clean checkout: flow to GDS, the own checks and `signoff` on every check; it takes hours and runs outside CI |
 | `make doc-image` | draws the placed layout and the README picture |
 
 `scripts/report_loop.tcl` reports the state metric loop's slack and Vt mix
