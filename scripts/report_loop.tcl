@@ -2,11 +2,7 @@
 # report_loop.tcl : state metric loop slack, Vt mix and SLVT share
 # ===========================================================================
 
-# openroad -exit -no_init scripts/report_loop.tcl, with EQ_DB naming a placed
-# or routed database. Timing is at the slow corner in functional mode, with
-# parasitics estimated from placement or from the global route. Exits 1 on an
-# SLVT share over the limit, on a negative loop slack with EQ_LOOP_MET=1, and
-# whenever a figure cannot be found.
+# Run as: EQ_DB=placed.odb openroad -exit -no_init scripts/report_loop.tcl
 
 proc fail {message} {
   puts "report_loop: FAIL $message"
@@ -24,7 +20,8 @@ if {![file readable $db_file]} {
 }
 set slvt_limit 28.0
 
-# Libraries, slow corner
+# Libraries, slow corner. Parasitics are estimated from the global route
+# where there is one, else from placement.
 set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set patterns {asap7sc7p5t_*_LVT_SS_nldm_2*.lib* asap7sc7p5t_*_RVT_SS_nldm_2*.lib*
               asap7sc7p5t_*_SLVT_SS_nldm_2*.lib* fakeram7_128x64.lib fakeram7_64x21.lib}
