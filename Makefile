@@ -92,5 +92,5 @@ clean:
 # Layout picture for the README
 # ---------------------------------------------------------------------------
 
-doc-image: flow-image
-	convert $(FLOW_REPORTS)/placed.png -resize 800x -colors 64 doc/img/eq_slice_placed.png
+doc-image:
+	convert $(FLOW_REPORTS)/final_all.webp.png -resize 800x -colors 64 doc/img/eq_slice_routed.png

@@ -8,36 +8,37 @@ clock, returns two decided symbols per cycle at 50G and one at 10G, and is
 configured over a 32-bit AHB-Lite slave on a 250 MHz fabric clock. It is
 hardened flat in the ASAP7 kit with four SRAM macros.
 
-![eq_slice after placement, run R3](doc/img/eq_slice_placed.png)
+![eq_slice after routing, run R5](doc/img/eq_slice_routed.png)
 
-The picture shows run R3 after detailed placement: the coefficient memory in
-the northwest corner, the tap memory on the south edge, the two survivor
-memories on the east edge and the empty keep-out in the northeast corner.
+The picture shows run R5 after detailed routing, drawn by the flow's final
+report: the coefficient memory in the northwest corner, the tap memory on the
+south edge, the two survivor memories on the east edge, the keep-out in the
+northeast corner, and the M8 and M9 mesh over all of it.
 
 ## Status
 
-The RTL passes its testbench bit-exact against the reference model, and the
-design is placed on its floorplan with timing met at placement, and after the
-clock tree and global routing in the flow's own timing. It is not signed off:
-detailed routing, GDS and the whole sign-off run have not been done yet, and
-`make signoff` has not been run to its end. The targets and what has been measured so far are listed in
+The RTL passes its testbench bit-exact against the reference model. The
+design is placed on its floorplan and routed with no router violation, and
+its timing is met in the flow's own analysis at every stage so far. It is not
+signed off: the whole sign-off run, the ECO stage and the hand-off views are
+not done, and `make signoff` has not been run to its end. The targets and what has been measured so far are listed in
 the following table.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 800 MHz at SS, 0.63 V, 100 C | +147.8 ps worst setup slack at placement (estimated parasitics, ideal clocks) | R3, 9e0b816 |
-| State metric loop | no exception, slack and Vt mix reported | +360.0 ps, 18 cells: 14 LVT, 4 RVT, 0 SLVT (placement) | R3, 9e0b816 |
+| Core clock | 800 MHz at SS, 0.63 V, 100 C | +89.8 ps worst setup slack after routing (flow timing, routed parasitics) | R5, 9e0b816 |
+| State metric loop | no exception, slack and Vt mix reported | +332.0 ps, 18 cells: 13 LVT, 5 RVT, 0 SLVT (routed, global-route parasitics) | R5, 9e0b816 |
 | Throughput, 50G | 2 symbols per cycle | 2.000 (bench, workload run) | bench, cd32b82 |
 | Throughput, 10G | 1 symbol per cycle | 1.000 (bench, sustained10g run) | bench, cd32b82 |
 | Decisions against the model | bit for bit | 12 bench runs pass; mutants 30 of 30 and 17 of 20 caught | sign-off function checks, cd32b82 |
-| SLVT share | at most 28% | 0% of 56,318 cells | R3, 9e0b816 |
+| SLVT share | at most 28% | 0% of 60,024 cells | R5, 9e0b816 |
 | Placed cells | about 50,000 | 56,318 before the clock tree, 60,024 with it | R3, R4, 9e0b816 |
 | Utilization | 54% at the start | 54.0% of the core by synthesized area, 53.2% placed | R3, 9e0b816 |
 | Outline | about 1.4:1 | core 142.0 x 101.5 um, die 144.2 x 103.7 um | R3, 9e0b816 |
 | Keep-out | 15 x 15 um, northeast, no cells, no M1 to M3 | held by the floorplan check | R3, 9e0b816 |
-| Hold | met at SS and FF | +20.0 ps worst at global route (flow timing, estimated parasitics) | R4, 9e0b816 |
+| Hold | met at SS and FF | +15.3 ps worst after routing (flow timing) | R5, 9e0b816 |
 | Port budgets | 450 / 550 / 450 ps, 2.0 ns on AHB | constrained; the early sign-off run passes in both modes | R3, a580300 |
-| Static IR drop | 3% per rail | not yet measured | |
+| Static IR drop | 3% per rail | flow estimate 31.0 mV (4.9%) on VDD with default activity, over budget; sign-off figure not yet measured | R5, 9e0b816 |
 | Sign-off | SIGNOFF PASS | not yet run in full | |
 
 ## Tools
@@ -69,7 +70,7 @@ Other targets:
 | `make floorplan-check` | holds a placed database to the floorplan and scan targets |
 | `make scan-shift`, `make xcheck` | shifts a pattern through every scan chain of a netlist, and runs the RTL from power-up in Icarus with no output unknown after reset |
 | `make signoff` | the whole run from a clean checkout: flow to GDS, the own checks and `signoff` on every check; it takes hours and runs outside CI |
-| `make doc-image` | draws the placed layout and the README picture |
+| `make doc-image` | makes the README picture from the flow's final report |
 
 `scripts/report_loop.tcl` reports the state metric loop's slack and Vt mix
 and the SLVT share of a placed or routed database.
