@@ -20,4 +20,5 @@ R2   1359a8b  7 to 15   synthesis     --      --      --       --        --   --
 R3   9e0b816  7         placement     +147.8  0       -10.2    0.195     --   7,670     56,318
 R4   9e0b816  7         global route  +46.0   0       +20.0    0         --   --        60,024
 R5   9e0b816  7         final         +89.8   0       +15.3    0         0    --        60,024
+R6   9e0b816  7         sign-off      +100.0  0       +16.6    0         0    7,454     60,024
 ===  =======  ========  ============  ======  ======  =======  ========  ===  ========  ======

@@ -17,16 +17,17 @@ northeast corner, and the M8 and M9 mesh over all of it.
 
 ## Status
 
-The RTL passes its testbench bit-exact against the reference model. The
-design is placed on its floorplan and routed with no router violation, and
-its timing is met in the flow's own analysis at every stage so far. It is not
-signed off: the whole sign-off run, the ECO stage and the hand-off views are
-not done, and `make signoff` has not been run to its end. The targets and what has been measured so far are listed in
+The RTL passes its testbench bit-exact against the reference model, and the
+routed block meets timing in sign-off at both corners in both modes. It is
+not signed off: the first whole sign-off run (R6) failed on the static drop
+at a survivor memory and on the missing buffers of the scan outputs, which
+stand in signoff/pending. The ECO stage and the hand-off views are not done,
+and `make signoff` has not been run to its end in one go. The targets and what has been measured so far are listed in
 the following table.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 800 MHz at SS, 0.63 V, 100 C | +89.8 ps worst setup slack after routing (flow timing, routed parasitics) | R5, 9e0b816 |
+| Core clock | 800 MHz at SS, 0.63 V, 100 C | +100.0 ps worst setup slack, sign-off timing with extracted parasitics, both modes | R6, 9e0b816 |
 | State metric loop | no exception, slack and Vt mix reported | +332.0 ps, 18 cells: 13 LVT, 5 RVT, 0 SLVT (routed, global-route parasitics) | R5, 9e0b816 |
 | Throughput, 50G | 2 symbols per cycle | 2.000 (bench, workload run) | bench, cd32b82 |
 | Throughput, 10G | 1 symbol per cycle | 1.000 (bench, sustained10g run) | bench, cd32b82 |
@@ -36,10 +37,12 @@ the following table.
 | Utilization | 54% at the start | 54.0% of the core by synthesized area, 53.2% placed | R3, 9e0b816 |
 | Outline | about 1.4:1 | core 142.0 x 101.5 um, die 144.2 x 103.7 um | R3, 9e0b816 |
 | Keep-out | 15 x 15 um, northeast, no cells, no M1 to M3 | held by the floorplan check | R3, 9e0b816 |
-| Hold | met at SS and FF | +15.3 ps worst after routing (flow timing) | R5, 9e0b816 |
+| Hold | met at SS and FF | +16.6 ps worst, sign-off timing | R6, 9e0b816 |
 | Port budgets | 450 / 550 / 450 ps, 2.0 ns on AHB | constrained; the early sign-off run passes in both modes | R3, a580300 |
-| Static IR drop | 3% per rail | flow estimate 31.0 mV (4.9%) on VDD with default activity, over budget; sign-off figure not yet measured | R5, 9e0b816 |
-| Sign-off | SIGNOFF PASS | not yet run in full | |
+| Static IR drop | 3% per rail | 5.38% (33.9 mV) on VDD at a survivor memory: missed, in signoff/pending | R6, 9e0b816 |
+| Electrical | slew, load, fanout, a buffer at each port | scan_out ports have no buffer: missed, in signoff/pending | R6, 9e0b816 |
+| Power | at the workload | 20.18 mW at SS (estimate: memories by their stated power) | R6, 9e0b816 |
+| Sign-off | SIGNOFF PASS | not signed off: 26 checks pass, ir and electrical fail | R6, 9e0b816 |
 
 ## Tools
 
