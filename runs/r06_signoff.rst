@@ -40,7 +40,10 @@ Diagnosis:
   survivor memories start at x = 137.6 um, and the supply pins are the M9
   straps. The fix to try is a denser memory grid and a mesh strap placed over
   the memories.
-* record: the figures were recorded in a second run with ``--record``.
+* record: a second whole run with ``--record`` wrote runs/signoff.csv with
+  the same figures. It ended with ``failed: record; open: ir, electrical``,
+  because the pending list still held a row for the record check, which was
+  then removed. No run has been made since.
 
 The misses stand in signoff/pending with these figures until a run with the
 fixes passes.
