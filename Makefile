@@ -10,7 +10,7 @@ CONFIG     := signoff/eq_slice.toml
 RTL        := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', '@') for a in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: all ci ci-flow signoff model cases-check bench signoff-ci early doc-image clean
+.PHONY: all ci ci-flow signoff feed-points feed-points-check model cases-check bench signoff-ci early doc-image clean
 
 all: ci
 
@@ -77,12 +77,26 @@ ci: model cases-check
 # Whole run from a clean checkout: flow to GDS, sign-off and the own checks
 FLOW_FINAL = $(FLOW_RESULTS)/6_final.odb
 
+# Supply feed points of the ir check, from the grid of the final database.
+# The committed table must match the layout, so the check rewrites it into
+# build/ and compares.
+FEED_POINTS := signoff/eq_slice.feed.toml
+
+feed-points:
+	EQ_DB=$(FLOW_FINAL) EQ_OUT=$(FEED_POINTS) openroad -exit -no_init scripts/feed_points.tcl
+
+feed-points-check:
+	mkdir -p $(BUILD)/checks
+	EQ_DB=$(FLOW_FINAL) EQ_OUT=$(BUILD)/checks/feed.toml openroad -exit -no_init scripts/feed_points.tcl
+	diff $(FEED_POINTS) $(BUILD)/checks/feed.toml
+
 signoff: model cases-check
 	$(MAKE) flow-final
 	$(MAKE) floorplan-check FLOW_PLACED=$(FLOW_FINAL)
 	EQ_DB=$(FLOW_FINAL) openroad -exit -no_init scripts/report_loop.tcl
 	$(MAKE) scan-shift CHECKS_DB=$(FLOW_FINAL)
 	$(MAKE) xcheck
+	$(MAKE) feed-points-check
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/eq_slice
 
 clean:

@@ -2,7 +2,7 @@
 # eq_slice.toml : sign-off configuration of the equalizer slice
 # ===========================================================================
 
-include = "signoff/eq_slice.limits.toml"
+include = ["signoff/eq_slice.limits.toml", "signoff/eq_slice.feed.toml"]
 design  = "design.json"
 patience = 4
 
