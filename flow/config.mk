@@ -82,13 +82,21 @@ export MAX_ROUTING_LAYER  = M7
 
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(EQ_HOOKS)/post_global_place.tcl
+# The scan outputs' buffers, alike to the flow's port buffers
+export EQ_PORT_BUFFER        = BUFx2_ASAP7_75t_R
 
 # ===========================================================================
 # Clock tree and repair
 # ===========================================================================
+
+# One buffer size for the whole tree, BUFx12 with the M5 wire estimate, in
+# place of the BUFx24 that the flow chose for every level in run R4
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(EQ_HOOKS)/pre_cts.tcl
 
 # Port budgets follow the built tree, so the constraints are read again
 # after it and timing is repaired there
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(EQ_HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20
+

@@ -208,11 +208,35 @@ proc replace_placeholder {port_name net} {
     set out_net [$load_pin getNet]
   }
   $load_pin disconnect
-  $load_pin connect $net
+  if {$load_pin eq $bterm} {
+    add_port_buffer $bterm $net
+  } else {
+    $load_pin connect $net
+  }
   if {[$out_net getITermCount] == 1 && [$out_net getBTermCount] == 0} {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $out_net
   }
+}
+
+# The flow buffers ports before the chains exist and leaves a tied output
+# alone, so a scan output gets its buffer here, placed beside its pin
+proc add_port_buffer {bterm net} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(EQ_PORT_BUFFER)]
+  set name   [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $master "output_$name"]
+  set port_net [odb::dbNet_create $block "${name}_port"]
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+
+  set pin_box  [$bterm getBBox]
+  set core_box [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core_box xMin]), [$core_box xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core_box yMin]), [$core_box yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 set index 0
