@@ -94,6 +94,7 @@ signoff: model cases-check
 	$(MAKE) flow-final
 	$(MAKE) floorplan-check FLOW_PLACED=$(FLOW_FINAL)
 	EQ_DB=$(FLOW_FINAL) openroad -exit -no_init scripts/report_loop.tcl
+	EQ_DB=$(FLOW_FINAL) EQ_SPEF=$(FLOW_RESULTS)/6_final.spef openroad -exit -no_init scripts/report_clocks.tcl
 	$(MAKE) scan-shift CHECKS_DB=$(FLOW_FINAL)
 	$(MAKE) xcheck
 	$(MAKE) feed-points-check

@@ -91,10 +91,17 @@ synchronous reset.
 =======
 
 The grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8
-and M9 with the supply pins on M9 at a pitch of 21.6 um. The static drop
-budget on each rail inside the block is 3% of 0.63 V, which is 18.9 mV at
-the slow corner. The drop in the chip's grid comes on top of it, so the
-chip's own budget must leave that share to the block.
+and M9 with the supply pins on M9 at a pitch of 10.8 um. The block expects
+its supply from bumps above it: 16 um pads on a 21.6 um checkerboard of VDD
+and VSS, with rows at multiples of 21.6 um from the die's lower edge and the
+VDD pads centred on the block's VDD straps of M9, the westmost of which lies
+10.75 um from the die's west edge. Slices placed at multiples of 21.6 um in
+both directions all see the same pads. The block's drop was judged with
+exactly these feed points.
+
+The static drop budget on each rail inside the block is 3% of 0.63 V, which
+is 18.9 mV at the slow corner. The drop in the chip's bumps and package comes
+on top of it, so the chip's own budget must leave that share to the block.
 
 7 Views
 =======

@@ -223,7 +223,7 @@ area, memories included, is 7,783 um2, and at 54% utilization the core needs
 14,413 um2. At an aspect ratio of 1.4 this gives 142.02 x 101.52 um, with the
 width on the 0.108 um site and track grid and the height on pairs of 0.27 um
 rows. A margin of 1.08 um on each side gives a die of 144.18 x 103.68 um,
-which is 14,948 um2. The 15 x 15 um keep-out at the northeast corner of the
+which is 14,949 um2. The 15 x 15 um keep-out at the northeast corner of the
 die has no rows, a placement blockage and routing blockages on M1 to M3.
 
 6.2 Placement
@@ -261,13 +261,48 @@ west edges and on M5 on the north and south edges.
 -----------------------
 
 Signals use M1 to M7, and M8 and M9 carry only power. The grid has rails on
-M1 and M2, straps on M5 and M6 at a pitch of 5.4 um and on M7 at 10.8 um,
-and a mesh of 1.6 um straps on M8 and M9 at 21.6 um, with the supply pins on
-M9. Each memory joins the grid from its M4 straps through M5 straps of its
-own at 2.16 um. The vias from M6 to M7 and from M8 to M9 use a wider cut
-pitch than the defaults, which break the kit's spacing rules. The static drop budget
-on each rail is 3% of 0.63 V, which is 18.9 mV, with the slice's power at the
-slow corner plus 1.5 mW on the 128x64 memory and 0.6 mW on each 64x21.
+M1 and M2, straps on M5 at a pitch of 5.4 um, on M6 at 2.7 um and on M7 at
+5.4 um, and a mesh of 1.6 um straps on M8 and M9 at 10.8 um, with the supply
+pins on M9. Signals take less than 3% of M5 to M7 (run R4), so the dense
+straps there cost no routing. The offsets of M7 and M9 put a VDD strap over
+the survivor memories on the east edge. Each memory joins the grid from its
+M4 straps through M5 straps of its own, at 2.16 um over the 128x64 memory
+and at 1.08 um over each 64x21, which draws its current through a width of
+only 5.5 um. The vias from M6 to M7 and from M8 to M9 use a wider cut pitch
+than the defaults, which break the kit's spacing rules.
+
+The static drop budget on each rail is 3% of 0.63 V, which is 18.9 mV, with
+the slice's power at the slow corner plus 1.5 mW on the 128x64 memory and
+0.6 mW on each 64x21. The drop is judged with the supply fed where the chip's
+bumps meet the M9 straps. The bumps are taken as 16 um pads on a 21.6 um
+checkerboard of VDD and VSS, with the VDD pads centred on VDD straps, and
+each pad feeds every strap of its own net beneath it, at points 2 um apart.
+Pads that overhang the die are left out, so the edges are fed less than in
+the chip. The feed points are written from the layout by
+``scripts/feed_points.tcl`` into the sign-off configuration.
+
+6.4 Clock tree
+--------------
+
+The tree of each clock is built by the flow from its pin on the south edge,
+with BUFx12 in LVT at every level. Clock nets route on M4 to M7, so the tree
+is sized with the wire resistance of M5, which is 19 ohm/um, in place of the
+platform's estimate of 51 ohm/um.
+
+The tree builder gives macros a tree of their own, which clocks them well
+ahead of the registers around them. The memories' clock pins are therefore
+taken off the clock net before the tree is built, and each joins the leaf
+net of the register nearest its clock pin afterwards, so that a memory is
+clocked with the registers that feed it and take its data. The two clock
+gates head their own subtrees, so their clock pins are reached about 170 ps
+before the registers. The enable paths into them start at registers of the
+same clock and keep positive slack.
+
+Insertion delay must stay below 450 ps and skew below 150 ps between the
+registers of one clock at the slow corner. The skew limit holds the tree to
+12% of the 1250 ps period, well inside the 360 ps that the state metric loop
+keeps at placement. ``scripts/report_clocks.tcl`` measures both on the final
+database with its parasitics.
 
 7 Timing budgets
 ================
