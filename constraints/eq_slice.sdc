@@ -65,9 +65,11 @@ if {$sdc_mode eq "shift"} {
 # Port drivers
 # ===========================================================================
 
-# Alone in its section, because the block's timing views are written from a
-# copy of this file without it: a driver there would be counted twice.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing models are written with EQ_VIEW_NO_DRIVER set, since
+# the model writer would count this driver into every arc.
+if {!([info exists ::EQ_VIEW_NO_DRIVER] && $::EQ_VIEW_NO_DRIVER)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # ===========================================================================
 # Port loads
