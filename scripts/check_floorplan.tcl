@@ -146,6 +146,9 @@ set placed     0
 set unplaced   0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -554,15 +557,30 @@ if {[llength $scan_flops] == 0} {
       fail "scan: [$flop getName] is on no chain"
     }
   }
-  # A synchronizer's first stage feeds its own second stage and nothing else
+  # A synchronizer's first stage feeds its own second stage and nothing
+  # else, through hold buffers at most
   foreach flop $scan_flops {
     if {![string match */u_sync_*/meta* [$flop getName]]} {
       continue
     }
     set loads {}
-    foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [$iterm getInst]
+    set nets [list [[$flop findITerm QN] getNet]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[is_repeater $load]} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend nets [$output getNet]
+            }
+          }
+        } else {
+          lappend loads $load
+        }
       }
     }
     set owner [string range [$flop getName] 0 [string last /meta [$flop getName]]]

@@ -72,11 +72,21 @@ Other targets:
 | `make flow-synth`, `flow-floorplan`, `flow-gp`, `flow-place` | runs the flow into `build/flow` |
 | `make floorplan-check` | holds a placed database to the floorplan and scan targets |
 | `make scan-shift`, `make xcheck` | shifts a pattern through every scan chain of a netlist, and runs the RTL from power-up in Icarus with no output unknown after reset |
-| `make signoff` | the whole run from a clean checkout: flow to GDS, the own checks and `signoff` on every check; it takes hours and runs outside CI |
+| `make flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the later flow stages, to GDS |
+| `make flow-eco` | the scripted ECO stage on the routed database, into the flow variant `eco` |
+| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC |
+| `make feed-points`, `feed-points-check` | writes the supply feed points of the ir check from the final layout, or compares them with the committed table |
+| `make signoff` | the whole run from a clean checkout: flow to GDS, the ECO stage, the own checks, the views and `signoff` on every check; it takes hours and runs outside CI |
 | `make doc-image` | makes the README picture from the flow's final report |
 
 `scripts/report_loop.tcl` reports the state metric loop's slack and Vt mix
-and the SLVT share of a placed or routed database.
+and the SLVT share of a placed or routed database, and
+`scripts/report_clocks.tcl` the insertion delay and skew of the built tree.
+
+The flow keeps a stage's results while the content of its inputs is
+unchanged, whatever the files' dates, so a fresh checkout beside an old
+`build/` folder redoes only the stages whose inputs changed
+(`flow/scripts/stage_stamps.sh`).
 
 ## Contents
 
