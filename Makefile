@@ -56,6 +56,12 @@ bench: $(BUILD)/bench/Veq_slice_tb
 include scripts/checks.mk
 
 # ---------------------------------------------------------------------------
+# Proofs of surviving control mutants (about 40 minutes, outside CI)
+# ---------------------------------------------------------------------------
+
+include formal/formal.mk
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
@@ -99,9 +105,10 @@ signoff: model cases-check
 	$(MAKE) xcheck
 	$(MAKE) feed-points-check
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/eq_slice
+	$(MAKE) -j 2 formal
 
 clean:
-	rm -rf $(BUILD)/bench $(BUILD)/cases $(BUILD)/signoff
+	rm -rf $(BUILD)/bench $(BUILD)/cases $(BUILD)/signoff $(BUILD)/formal
 
 # ---------------------------------------------------------------------------
 # Layout picture for the README

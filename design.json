@@ -66,7 +66,7 @@
       "+test=gaps +hclk_offset_ns=1.618",
       "+test=abort-runctl +hclk_offset_ns=0.437",
       "+test=modechange-payload10g +hclk_offset_ns=3.113",
-      "+test=regs-coef-ahb_rules +hclk_offset_ns=2.9",
+      "+test=regs-coef-ahb_rules-busy_drain +hclk_offset_ns=2.9",
       "+test=corereset-core_reset",
       "+test=core_reset +hclk_offset_ns=2.777 +core_step_ns=1.13",
       "+test=fabric_reset",

@@ -160,6 +160,18 @@ table.
      - The bit is write-one-to-clear at any time, and a new reset flag wins
        over a clear in the same cycle. It reads 1 after power-up.
      - ``core_reset`` and ``regs`` (read, clear, read).
+   * - F-1
+     - Found after the review, by the proof of a surviving mutant. A fabric
+       reset while the fabric side acknowledges the core reset flag clears
+       the acknowledge, which then rises again for the old flag. A second
+       core reset takes that acknowledge as its own, and after a second
+       fabric reset a dropped transfer's read data answers a new read with
+       OKAY.
+     - medium
+     - None yet. The fabric side must not raise the acknowledge again for a
+       flag that it has already answered. The fix changes the handshake of
+       the crossings section, so it is reviewed before the RTL changes.
+     - ``formal-tap-write``, which fails until the fix (open).
 
 3 Cases that held
 =================

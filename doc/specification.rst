@@ -343,6 +343,26 @@ Synthesis uses the LVT and RVT cells only, because with SLVT offered the
 mapper took SLVT for 42% of the cells. The state metric loop keeps 360 ps of
 slack at placement with LVT and RVT, so no SLVT is spent yet.
 
+8.1 RTL freeze
+--------------
+
+The RTL is frozen at commit 9e0b816, the last that changed ``rtl/``, with the
+outline of section 6.1, which joins the specification's limits. The frozen
+figures are shown in the following table.
+
+==============  ==========================
+Item            Value
+==============  ==========================
+RTL             commit 9e0b816
+Die             144.18 x 103.68 um
+Core            142.02 x 101.52 um
+Die area        14,949 um2
+FFE_TAPS        7
+==============  ==========================
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, and comes with a run record.
+
 9 Verification
 ==============
 
@@ -352,38 +372,77 @@ and AHB accesses with its expected decisions, and the testbench adds
 directed runs for the resets and the bus. Its runs are listed in the
 following table.
 
-========================  ====================================================
-Run                       Contents
-========================  ====================================================
-workload                  24 back-to-back 50G blocks, throughput, power
-sustained10g              12 back-to-back 10G blocks, throughput
-gaps                      gaps inside and between blocks, both modes
-abort-runctl              aborted blocks, stray beats, run cleared and set
-modechange-payload10g     mode and profile change, PAYLOAD at 10G
-regs-coef-ahb_rules       register map, memory halves, bus rules and errors
-corereset-core_reset      core reset in a block, memories kept
-core_reset                1 ns core reset pulses across accesses
-fabric_reset (two runs)   fabric reset across accesses and in traffic
-test_mode                 rst_n as a synchronous reset in test mode
-stress50-stress10         random samples, phases, coefficients and taps
-========================  ====================================================
+==============================  ====================================================
+Run                             Contents
+==============================  ====================================================
+workload                        24 back-to-back 50G blocks, throughput, power
+sustained10g                    12 back-to-back 10G blocks, throughput
+gaps                            gaps inside and between blocks, both modes
+abort-runctl                    aborted blocks, stray beats, run cleared and set
+modechange-payload10g           mode and profile change, PAYLOAD at 10G
+regs-coef-ahb_rules-busy_drain  register map, memory halves, bus rules and errors,
+                                busy while the last beat of a block drains
+corereset-core_reset            core reset in a block, memories kept
+core_reset                      1 ns core reset pulses across accesses
+fabric_reset (two runs)         fabric reset across accesses and in traffic
+test_mode                       rst_n as a synchronous reset in test mode
+stress50-stress10               random samples, phases, coefficients and taps
+==============================  ====================================================
 
 The stress cases saturate the front end and the FFE, tie ACS candidates and
 wrap the state metrics, so that a fault in the arithmetic changes the
 decisions. The sign-off command also runs coverage and mutants on these
 runs.
 
-The mutant check caught every one of its 30 general mutants and 17 of its 20
-control mutants in the last run. The three survivors are these:
+The mutant check caught every one of its 30 general mutants and 18 of its 20
+control mutants in the last run. Three control mutants were not caught by the
+first runs, and they are settled as follows.
 
-* the memory engine's state after an FFE_TAPS write held at the read state.
-  The engine then passes two idle states before it is free again, and no
-  request can reach it sooner through the synchronizers, so no port shows it;
-* a bit of the count that holds busy across the front end's and the FFE's
-  internal stages. It shortens busy by a cycle only in a window that no AHB
-  access can hit at a known cycle;
-* the held transfer address captured on every ``hclk`` cycle instead of once
-  per transfer. The address register behind it changes only when a transfer
-  is taken, which cannot happen while an access to the core is in progress.
+The first is a bit of the count that holds busy across the internal stages of
+the front end and the FFE. With the bit inverted, busy falls for two cycles
+while the last beat of a block is still in those stages, if a gap came before
+that beat and run is already 0. The busy_drain run clears run inside a block
+and holds the block's last beat back by a gap that grows by one clk cycle per
+point. From then until the decisions leave, STATUS is read in every hclk
+cycle, or BM_SHIFT is written back to back. Every read must show busy and
+every write must get ERROR. The mutant fails both checks at every hclk phase.
 
-They are listed as open until a test or a proof settles them.
+The second is the held transfer address of the AHB slave, captured on every
+hclk cycle instead of once per transfer. The address register behind it
+changes only when a transfer is taken. At the clock rates of the interface
+the core has finished with the held address before a fabric reset can let a
+new transfer be taken, so no port shows the change. A formal proof settles
+it (make formal). The AHB slave and the core registers are run against a copy
+of the pair that contains the mutant, on the same inputs, and every output of
+the pair must be equal in every cycle after power-up. The proof is unbounded
+(PDR) and takes about 40 minutes. It rests on the assumptions in the
+following table, with the sections of the eq_slice interface that give
+them.
+
+====================================================  ======================
+Assumption                                            Source
+====================================================  ======================
+At least 3 rising edges of clk in every hclk period   1 (clock rates)
+Any start, both resets held 8 cycles of each clock    8.4
+All other inputs free in every cycle after power-up   7 and 8
+Memory address and data compared only when enabled    memory macro pins
+====================================================  ======================
+
+The same proof fails, as it must, on a mutant that the ports do show: the
+held write data captured on every hclk cycle.
+
+The third is the state of the memory engine after an FFE_TAPS write, held at
+the read state. It is still open, because its proof fails on the following
+sequence of resets. A fabric reset while the fabric side acknowledges the
+core reset flag clears that acknowledge, and the fabric side raises it again
+for the flag that its synchronizer still shows. A second core reset that
+begins while the core sees the acknowledge low sets the flag again, and then
+takes the raised acknowledge as its answer. The core clears its flag before
+the fabric side has seen it, and accepts a transfer that the fabric side
+drops when the flag arrives. After a second fabric reset, the acknowledge of
+that dropped transfer answers the next transfer, which then returns the held
+read data of the dropped one with OKAY. The mutant changes only that held
+data. The sequence contradicts section 5.2, which states that an old
+acknowledge can never answer a new access, and the mutant stays open until
+the reset handshake is corrected.
+

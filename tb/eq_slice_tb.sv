@@ -1727,7 +1727,12 @@ module eq_slice_tb;
     expect_on      = 1'b1;
   endfunction
 
-  task automatic send_known_block(bit mode, logic [7:0] tag);
+  // With hold >= 0 the last beat waits for run_cleared and leaves 4 + hold
+  // clk cycles after it
+  bit run_cleared  = 1'b0;
+  bit hold_started = 1'b0;
+
+  task automatic send_known_block(bit mode, logic [7:0] tag, int hold = -1);
     logic [15:0] data [128];
     int          count;
     int          step;
@@ -1749,6 +1754,13 @@ module eq_slice_tb;
     end
     expect_mem[planned] = EXPECT_END;
     for (int k = 0; k < count; k++) begin
+      if (hold >= 0 && k == count - 1) begin
+        @(negedge clk);
+        drive_gap();
+        wait (run_cleared);
+        hold_started = 1'b1;
+        repeat (3 + hold) @(negedge clk);
+      end
       @(negedge clk);
       drive_beat(1'b1, k == 0, 6'($urandom), data[k]);
     end
@@ -2259,6 +2271,68 @@ module eq_slice_tb;
   endtask
 
   // ===========================================================================
+  // Directed run: busy while the last beat drains
+  // ===========================================================================
+
+  // run is cleared inside a block and its last beat follows a gap, so busy
+  // rests on that beat alone while it passes the front end and the FFE. From
+  // then until the block's decisions, every STATUS read must show busy and
+  // every BM_SHIFT write must get ERROR. The gap grows by one clk cycle per
+  // point to move the beat across the phases of hclk and of the handshake.
+  task automatic busy_drain_point(bit mode, int hold, bit write, logic [7:0] tag);
+    logic [31:0] last;
+    string       what;
+
+    what = $sformatf("%s after a last beat held %0d cycles, %s: ",
+                     write ? "BM_SHIFT write" : "STATUS read", hold, mode ? "10G" : "50G");
+    reg_write(CTRL, {30'd0, mode, 1'b1});
+    status_poll(32'h3, 32'h3, 200, last);
+    run_cleared  = 1'b0;
+    hold_started = 1'b0;
+    fork
+      send_known_block(mode, tag, hold);
+      begin
+        reg_write(CTRL, {30'd0, mode, 1'b0});
+        run_cleared = 1'b1;
+        wait (hold_started);
+        ops.delete();
+        if (write) begin
+          repeat (6) ops.push_back(op_store(BM_SHIFT, ~shadow_bm_shift, ERROR));
+        end else begin
+          repeat (30) ops.push_back(op_check(STATUS, 32'h3));
+        end
+        ahb_checked(what);
+      end
+    join
+    expect_drain({what, "decisions"});
+    reg_check(BM_SHIFT, shadow_bm_shift, what);
+    status_poll(32'h1, 32'h0, 1000, last);
+  endtask
+
+  task automatic test_busy_drain();
+    logic [7:0] tag;
+    note("busy while the last beat drains");
+    power_up();
+    reg_write(STATUS, 32'h8);
+    simple_setup(1'b0);
+    simple_setup(1'b1);
+    expect_start();
+    tag = 8'd0;
+    for (int hold = 0; hold < 20; hold++) begin
+      busy_drain_point(1'(hold % 2), hold, 1'b1, tag);
+      tag++;
+    end
+    for (int hold = 0; hold < 5; hold++) begin
+      for (int mode = 0; mode < 2; mode++) begin
+        busy_drain_point(1'(mode), hold, 1'b0, tag);
+        tag++;
+      end
+    end
+    check_counters(32'(tag), 0, 0, "after the held last beats: ");
+    expect_on = 1'b0;
+  endtask
+
+  // ===========================================================================
   // Run control
   // ===========================================================================
 
@@ -2332,6 +2406,8 @@ module eq_slice_tb;
         test_ahb_rules();
       end else if (items[i] == "test_mode") begin
         test_test_mode();
+      end else if (items[i] == "busy_drain") begin
+        test_busy_drain();
       end else begin
         run_case(items[i]);
       end
