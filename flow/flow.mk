@@ -33,31 +33,54 @@ PYTHON_EXE    ?= python3
 # Stages
 # ===========================================================================
 
+# Results whose inputs are unchanged in content are kept, whatever their
+# dates, and each stage is stamped once it has ended
+STAGE_STAMPS = $(FLOW_ROOT)/flow/scripts/stage_stamps.sh
+FLOW_STAMPS  = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+STAGE_KEEP   = $(STAGE_STAMPS) keep $(FLOW_ROOT) $(FLOW_RESULTS) $(FLOW_STAMPS)
+STAGE_RECORD = $(STAGE_STAMPS) record $(FLOW_ROOT) $(FLOW_RESULTS) $(FLOW_STAMPS)
+
 flow-synth:
+	$(STAGE_KEEP)
 	$(ORFS) synth
+	$(STAGE_RECORD)
 
 flow-floorplan:
+	$(STAGE_KEEP)
 	$(ORFS) floorplan
+	$(STAGE_RECORD)
 
 # CI stops after global placement. The flow's checks of the constraints,
 # memories and supplies have run by then, and the chains are stitched.
 flow-gp:
+	$(STAGE_KEEP)
 	$(ORFS) 3_3_place_gp
+	$(STAGE_RECORD)
 
 flow-place:
+	$(STAGE_KEEP)
 	$(ORFS) place
+	$(STAGE_RECORD)
 
 flow-cts:
+	$(STAGE_KEEP)
 	$(ORFS) cts
+	$(STAGE_RECORD)
 
 flow-grt:
+	$(STAGE_KEEP)
 	$(ORFS) grt
+	$(STAGE_RECORD)
 
 flow-route:
+	$(STAGE_KEEP)
 	$(ORFS) route
+	$(STAGE_RECORD)
 
 flow-final:
+	$(STAGE_KEEP)
 	$(ORFS) finish
+	$(STAGE_RECORD)
 
 # ===========================================================================
 # Checks and pictures
@@ -84,3 +107,49 @@ flow-clean:
 	       $(FLOW_WORK)/logs/asap7/eq_slice/$(FLOW_VARIANT) \
 	       $(FLOW_WORK)/reports/asap7/eq_slice/$(FLOW_VARIANT) \
 	       $(FLOW_WORK)/objects/asap7/eq_slice/$(FLOW_VARIANT)
+
+# ===========================================================================
+# Hand-off views
+# ===========================================================================
+
+VIEWS_DIR    ?= $(FLOW_ROOT)/build/views
+VIEWS_SOURCE ?= $(FLOW_RESULTS)
+VIEWS_DB     ?= $(VIEWS_SOURCE)/6_final.odb
+VIEWS_GDS    ?= $(VIEWS_SOURCE)/6_final.gds
+VIEWS_SPEF   ?= $(VIEWS_SOURCE)/6_final.spef
+VIEWS_SDC    ?= $(FLOW_ROOT)/constraints/eq_slice.sdc
+VIEWS_FILES   = eq_slice.gds eq_slice.spef eq_slice.lef eq_slice.v eq_slice.pg.v \
+                eq_slice.sdc eq_slice_ss.lib eq_slice_ff.lib
+
+# Corner libraries as the flow's settings list them
+flow_libs = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+VIEWS_SESSION = EQ_DB=$(VIEWS_DB) EQ_SPEF=$(VIEWS_SPEF) EQ_SDC=$(VIEWS_SDC) EQ_VIEWS_DIR=$(VIEWS_DIR) \
+                $(OPENROAD_BATCH) $(FLOW_ROOT)/flow/scripts/write_views.tcl
+
+# Each timing model is written in a session with only its own corner loaded.
+# With both corners in one session, the fast model took the slow corner's
+# clock-to-output delays.
+define views_session
+	@start=$$SECONDS; echo "views: $(1) ..."; \
+	EQ_VIEW=$(1) EQ_LIBS='$(2)' $(VIEWS_SESSION) > $(VIEWS_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/logs/$(1).log; echo "views: FAIL: $(1) session, log in $(VIEWS_DIR)/logs/$(1).log"; exit 1; }; \
+	echo "views: $(1) done in $$((SECONDS - start)) s"
+endef
+
+.PHONY: views
+views:
+	@for file in $(VIEWS_DB) $(VIEWS_GDS) $(VIEWS_SPEF) $(VIEWS_SDC); do \
+	  test -s $$file || { echo "views: FAIL: $$file is missing or empty"; exit 1; }; \
+	done
+	mkdir -p $(VIEWS_DIR)/logs
+	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
+	cp $(VIEWS_GDS)  $(VIEWS_DIR)/eq_slice.gds
+	cp $(VIEWS_SPEF) $(VIEWS_DIR)/eq_slice.spef
+	$(call views_session,abstract,$(call flow_libs,SLOW_LIB_FILES))
+	$(call views_session,ss,$(call flow_libs,SLOW_LIB_FILES))
+	$(call views_session,ff,$(call flow_libs,FAST_LIB_FILES))
+	@for file in $(VIEWS_FILES); do \
+	  test -s $(VIEWS_DIR)/$$file || { echo "views: FAIL: $$file is missing or empty"; exit 1; }; \
+	done
+	@echo "views: $(words $(VIEWS_FILES)) views in $(VIEWS_DIR)"
