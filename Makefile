@@ -80,8 +80,10 @@ ci-flow: flow-gp
 ci: model cases-check
 	$(MAKE) -j 2 signoff-ci ci-flow
 
-# Whole run from a clean checkout: flow to GDS, sign-off and the own checks
-FLOW_FINAL = $(FLOW_RESULTS)/6_final.odb
+# Whole run from a clean checkout: flow to GDS, the ECO stage, the own
+# checks, the views and sign-off. The ECO variant holds the final layout,
+# also when the stage passes the flow's result through unchanged.
+FLOW_FINAL = $(ECO_RESULTS)/6_final.odb
 
 # Supply feed points of the ir check, from the grid of the final database.
 # The committed table must match the layout, so the check rewrites it into
@@ -98,12 +100,14 @@ feed-points-check:
 
 signoff: model cases-check
 	$(MAKE) flow-final
+	$(MAKE) flow-eco
 	$(MAKE) floorplan-check FLOW_PLACED=$(FLOW_FINAL)
 	EQ_DB=$(FLOW_FINAL) openroad -exit -no_init scripts/report_loop.tcl
-	EQ_DB=$(FLOW_FINAL) EQ_SPEF=$(FLOW_RESULTS)/6_final.spef openroad -exit -no_init scripts/report_clocks.tcl
+	EQ_DB=$(FLOW_FINAL) EQ_SPEF=$(ECO_RESULTS)/6_final.spef openroad -exit -no_init scripts/report_clocks.tcl
 	$(MAKE) scan-shift CHECKS_DB=$(FLOW_FINAL)
 	$(MAKE) xcheck
 	$(MAKE) feed-points-check
+	$(MAKE) views VIEWS_SOURCE=$(ECO_RESULTS)
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/eq_slice
 	$(MAKE) -j 2 formal
 

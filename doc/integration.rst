@@ -106,8 +106,26 @@ on top of it, so the chip's own budget must leave that share to the block.
 7 Views
 =======
 
-The hand-off views are GDS, LEF, Liberty at SS and FF, the netlist, SPEF and
-the constraints. They come from the routed block, which does not exist yet.
-Each Liberty view will be written in a session with one corner loaded, from
-constraints without a driving cell. Figures that rest on the SRAM views are
-estimates, because those views are typical only.
+The hand-off views are built by ``make views`` from the final database of the
+ECO stage, as shown in the following table.
+
+=====================  ======================================================
+View                   Contents
+=====================  ======================================================
+eq_slice.gds           the routed layout, streamed with the platform's map
+eq_slice.lef           abstract with pins on M4, M5 and M9
+eq_slice_ss.lib        timing model at SS, 0.63 V, 100 C
+eq_slice_ff.lib        timing model at FF
+eq_slice.v             netlist without physical-only cells
+eq_slice.pg.v          netlist with supply pins and every instance
+eq_slice.spef          parasitics of the final layout
+eq_slice.sdc           the func constraints as read on the final layout
+=====================  ======================================================
+
+The abstract obstructs every layer over the block except M1 to M3 and the
+implant layers over the northeast keep-out, which are left to the chip's
+monitor. Each timing model is written in a session with only its own corner
+loaded and from constraints without the port drivers, because the model
+writer would count a driver into every arc. The models cover the func mode
+only. Figures that rest on the SRAM views are estimates, because those views
+are typical only.

@@ -153,3 +153,25 @@ views:
 	  test -s $(VIEWS_DIR)/$$file || { echo "views: FAIL: $$file is missing or empty"; exit 1; }; \
 	done
 	@echo "views: $(words $(VIEWS_FILES)) views in $(VIEWS_DIR)"
+
+# ===========================================================================
+# ECO
+# ===========================================================================
+
+# The round reads the final database of FLOW_VARIANT and writes its own
+# variant, which the flow's final report and GDS steps then complete. When
+# nothing violates, the final files are copied across unchanged.
+ECO_VARIANT = eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/eq_slice/$(ECO_VARIANT)
+ECO_ORFS    = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+
+.PHONY: flow-eco
+
+flow-eco:
+	rm -rf $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/eq_slice/$(ECO_VARIANT))
+	mkdir -p $(ECO_RESULTS)
+	EQ_ECO_SOURCE=$(FLOW_RESULTS) $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	if test -f $(ECO_RESULTS)/6_1_fill.odb; then $(ECO_ORFS) do-6_report do-gds; fi
+	for suffix in odb gds spef; do \
+	  test -s $(ECO_RESULTS)/6_final.$$suffix || { echo "flow-eco: no 6_final.$$suffix in $(ECO_RESULTS)"; exit 1; }; \
+	done

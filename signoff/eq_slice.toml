@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/eq_slice/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/eq_slice/base/6_final.odb"
-gds   = "build/flow/results/asap7/eq_slice/base/6_final.gds"
+odb   = "build/flow/results/asap7/eq_slice/eco/6_final.odb"
+gds   = "build/flow/results/asap7/eq_slice/eco/6_final.gds"
 
 # Modes
 [[mode]]
