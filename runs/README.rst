@@ -10,7 +10,9 @@ Every flow run that decided something is listed in the following table. Each
 has a record that carries the run's name in its title. Slack is at the slow corner in the flow's own timing (placement
 parasitics, ideal clocks), and hold at the fast corner. Area is the flow's
 design area of the placed cells and memories. The DRC column stays empty
-until a run reaches detailed routing.
+until a run reaches detailed routing. Sign-off rows give sign-off's own
+figures: slack with extracted parasitics, hold at the fast corner and the
+cell area without fill.
 
 ===  =======  ========  ============  ======  ======  =======  ========  ===  ========  ======
 Run  Commit   FFE_TAPS  Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um2  Cells
@@ -21,4 +23,7 @@ R3   9e0b816  7         placement     +147.8  0       -10.2    0.195     --   7,
 R4   9e0b816  7         global route  +46.0   0       +20.0    0         --   --        60,024
 R5   9e0b816  7         final         +89.8   0       +15.3    0         0    --        60,024
 R6   9e0b816  7         sign-off      +100.0  0       +16.6    0         0    7,454     60,024
+R7   5172c6f  7         final         +85.9   0       +13.8    0         0    7,998     59,883
+R8   e864fe9  7         sign-off      +92.6   0       +14.3    0         0    7,401     59,883
+R9   1986706  7         ECO, sign-off +92.6   0       +14.3    0         0    7,401     59,883
 ===  =======  ========  ============  ======  ======  =======  ========  ===  ========  ======
