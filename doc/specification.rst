@@ -295,8 +295,8 @@ taken off the clock net before the tree is built, and each joins the leaf
 net of the register nearest its clock pin afterwards, so that a memory is
 clocked with the registers that feed it and take its data. The two clock
 gates head their own subtrees, so their clock pins are reached about 170 ps
-before the registers. The enable paths into them start at registers of the
-same clock and keep positive slack.
+before the registers (run R7). The enable paths into them start at
+registers of the same clock and keep positive slack.
 
 Insertion delay must stay below 450 ps and skew below 150 ps between the
 registers of one clock at the slow corner. The skew limit holds the tree to
