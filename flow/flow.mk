@@ -9,19 +9,9 @@ FLOW_ARGS    ?=
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/eq_slice/$(FLOW_VARIANT)
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/eq_slice/$(FLOW_VARIANT)
 
-# The platform sets DONT_USE_CELLS after the design's settings, so the
-# addition goes on the command line. DFFHQx4 has no scan twin.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-
-# The flow's own makefile runs its stages one at a time, also when this one
-# runs with several jobs
-ORFS = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
-         DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
-         WORK_HOME=$(FLOW_WORK) \
-         FLOW_VARIANT=$(FLOW_VARIANT) \
-         NUM_CORES=4 \
-         DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-         $(FLOW_ARGS)
+# How the flow is called. Its settings are an input of every stage, so they
+# stand in a file of their own.
+include $(FLOW_ROOT)/flow/orfs.mk
 
 OPENROAD_BATCH = openroad -exit -no_init -threads 4
 PYTHON_EXE    ?= python3

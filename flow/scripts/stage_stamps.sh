@@ -23,7 +23,7 @@ stages="synth floorplan place cts grt route finish"
 inputs() {
   case $1 in
     synth)     ls "$root"/rtl/*.sv
-               echo "$root/constraints/eq_slice.sdc" "$root/flow/config.mk" "$root/flow/flow.mk" ;;
+               echo "$root/constraints/eq_slice.sdc" "$root/flow/config.mk" "$root/flow/orfs.mk" ;;
     floorplan) echo "$root"/flow/hooks/outline.tcl "$root"/flow/hooks/floorplan.tcl \
                     "$root"/flow/hooks/scan_swap.tcl "$root"/flow/hooks/pdn.tcl "$root"/flow/hooks/check.tcl ;;
     place)     echo "$root"/flow/hooks/post_global_place.tcl "$root"/flow/hooks/scan_stitch.tcl ;;
