@@ -29,8 +29,9 @@ proof of a surviving control mutant found a fault in the core reset
 handshake across a fabric reset (design review F-1), which stands in
 signoff/pending with the failing proof until the RTL is corrected. The SRAM
 views are typical only, so the figures that rest on the memories are
-estimates. The targets and their measured figures are listed in the
-following table.
+estimates. `make signoff` has not yet run from a clean checkout in one
+go. Its steps were run one at a time for runs R7 to R9. The targets and
+their measured figures are listed in the following table.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
