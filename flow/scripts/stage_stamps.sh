@@ -9,7 +9,7 @@
 # source anew. Each stage is stamped instead with a hash of its inputs'
 # content and of the stages before it. keep deletes the results from the
 # first stage whose hash differs, and dates the rest in stage order so that
-# make takes them as current. record stamps each stage that has its results.
+# make takes them as current. record stamps each stage that has begun.
 
 set -eu
 
@@ -46,9 +46,13 @@ outputs() {
   esac
 }
 
-# The stage's last result, present only once the stage has ended
-last_output() {
-  outputs "$1" | tr ' ' '\n' | grep '\.odb$' | tail -n 1
+# Whether the stage has begun, so that a stage that stopped part way, as
+# CI stops after global placement, is kept and continued
+has_output() {
+  for file in $(outputs "$1"); do
+    [ ! -e "$results/$file" ] || return 0
+  done
+  return 1
 }
 
 mkdir -p "$stamps"
@@ -63,7 +67,7 @@ for stage in $stages; do
   case $mode in
     keep)
       if [ $stale -eq 0 ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ] \
-         && [ -f "$results/$(last_output $stage)" ]; then
+         && has_output $stage; then
         for file in $(outputs $stage); do
           [ ! -e "$results/$file" ] || touch -d "@$time" "$results/$file"
         done
@@ -77,7 +81,7 @@ for stage in $stages; do
         done
       fi ;;
     record)
-      if [ -f "$results/$(last_output $stage)" ]; then
+      if has_output $stage; then
         echo "$hash" > "$stamp"
       fi ;;
     *)
