@@ -108,7 +108,7 @@ signoff: model cases-check
 	$(MAKE) xcheck
 	$(MAKE) feed-points-check
 	$(MAKE) views VIEWS_SOURCE=$(ECO_RESULTS)
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/eq_slice
+	$(SIGNOFF) run $(CONFIG) -j 6 --out $(BUILD)/signoff/eq_slice
 	$(MAKE) -j 2 formal
 
 clean:

@@ -60,9 +60,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # Floorplan
 # ===========================================================================
 
-export EQ_UTILIZATION     = 0.54
-export EQ_ASPECT          = 1.4
-export EQ_CORE_MARGIN     = 1.08
+# Outline frozen with the RTL, from 54% utilization at a 1.4:1 aspect
+export EQ_DIE_AREA        = 0 0 144.18 103.68
+export EQ_CORE_AREA       = 1.08 1.08 143.10 102.60
 export EQ_KEEPOUT         = 15.0
 
 export PRE_FLOORPLAN_TCL  = $(EQ_HOOKS)/outline.tcl

@@ -25,8 +25,8 @@ set target_utilization 0.54
 set target_aspect      1.4
 set target_keepout     15.0
 
-# The outline is snapped to rows and tracks, which moves it by well under a
-# point of utilization
+# The frozen outline was sized from the netlist at RTL freeze. A netlist that
+# moves its utilization by more than a point no longer fits that outline.
 set utilization_slack 0.01
 set aspect_slack      0.03
 
@@ -89,8 +89,7 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
-foreach {name expected} [list EQ_UTILIZATION $target_utilization EQ_ASPECT $target_aspect \
-                              EQ_KEEPOUT $target_keepout MAX_ROUTING_LAYER $signal_top] {
+foreach {name expected} [list EQ_KEEPOUT $target_keepout MAX_ROUTING_LAYER $signal_top] {
   if {![dict exists $settings $name]} {
     fail "settings: $name is not set in flow/config.mk"
   } elseif {[string is double -strict $expected] ? [dict get $settings $name] != $expected : [dict get $settings $name] ne $expected} {
@@ -101,9 +100,27 @@ if {[dict exists $settings MIN_ROUTING_LAYER] && [dict get $settings MIN_ROUTING
   fail "settings: MIN_ROUTING_LAYER is [dict get $settings MIN_ROUTING_LAYER], signals start on M1 or M2"
 }
 
+foreach name {EQ_DIE_AREA EQ_CORE_AREA} {
+  if {![dict exists $settings $name] || [llength [dict get $settings $name]] != 4} {
+    fail "settings: $name in flow/config.mk does not give four coordinates"
+    dict set settings $name {0 0 0 0}
+  }
+}
+
 # ===========================================================================
 # Outline and utilization
 # ===========================================================================
+
+# The die and core are the frozen settings, to the nanometre
+foreach {name box} [list EQ_DIE_AREA [$block getDieArea] EQ_CORE_AREA [$block getCoreArea]] {
+  set actual [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  foreach value $actual frozen [dict get $settings $name] {
+    if {abs($value - $frozen) > 0.001} {
+      fail "outline: the database gives $actual, the frozen $name is [dict get $settings $name]"
+      break
+    }
+  }
+}
 
 set die  [$block getDieArea]
 set core [$block getCoreArea]
@@ -125,7 +142,7 @@ if {abs($aspect - $target_aspect) > $aspect_slack} {
   fail [format "outline: aspect %.3f, the target is %.2f" $aspect $target_aspect]
 }
 
-# The outline hook records the synthesized cell area it sized the core for
+# The outline hook records the synthesized cell area in the frozen core
 set property [odb::dbDoubleProperty_find $block eq_synth_cell_area]
 if {$property eq "NULL"} {
   fail "outline: the database carries no synthesized cell area (eq_synth_cell_area)"

@@ -76,3 +76,9 @@ min = 2.0
 [[goal]]
 figure = "bench_symbols_per_cycle_10g"
 min = 1.0
+
+# Outline at RTL freeze: 144.18 x 103.68 um die from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 14940
+max = 14950

@@ -1,10 +1,20 @@
 # ===========================================================================
-# outline.tcl : core outline from the synthesized cell area
+# outline.tcl : frozen outline and the utilization it gives
 # ===========================================================================
 
-# ORFS reads DIE_AREA and CORE_AREA after this hook, so the outline is set
-# here, before initialize_floorplan, and the rest of the floorplan follows in
+# The die and core were fixed at RTL freeze and are settings of the flow.
+# ORFS reads DIE_AREA and CORE_AREA after this hook, so they are set here,
+# before initialize_floorplan, and the rest of the floorplan follows in
 # floorplan.tcl.
+
+foreach name {EQ_DIE_AREA EQ_CORE_AREA} {
+  if {![info exists ::env($name)] || [llength $::env($name)] != 4} {
+    utl::error FLW 903 "outline: $name must give four coordinates in um"
+  }
+}
+set ::env(DIE_AREA)  $::env(EQ_DIE_AREA)
+set ::env(CORE_AREA) $::env(EQ_CORE_AREA)
+unset -nocomplain ::env(CORE_UTILIZATION)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -19,29 +29,12 @@ if {$cell_area <= 0.0} {
   utl::error FLW 901 "outline: the netlist has no cell area"
 }
 
-# Width is snapped to the site and M1 track pitch, height to a pair of rows
-# so that both rails of the top row follow the pattern of the bottom one.
-set x_step 0.108
-set y_step 0.54
+lassign $::env(EQ_CORE_AREA) core_lx core_ly core_ux core_uy
+set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 
-set core_area [expr {$cell_area / $::env(EQ_UTILIZATION)}]
-set width     [expr {sqrt($core_area * $::env(EQ_ASPECT))}]
-set height    [expr {$core_area / $width}]
-set width     [expr {round($width / $x_step) * $x_step}]
-set height    [expr {round($height / $y_step) * $y_step}]
-
-set margin $::env(EQ_CORE_MARGIN)
-set core_ux [expr {$margin + $width}]
-set core_uy [expr {$margin + $height}]
-set die_ux  [expr {$core_ux + $margin}]
-set die_uy  [expr {$core_uy + $margin}]
-
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin $core_ux $core_uy]
-set ::env(DIE_AREA)  [format "%.3f %.3f %.3f %.3f" 0.0 0.0 $die_ux $die_uy]
-unset -nocomplain ::env(CORE_UTILIZATION)
-
-# The check of the floorplan compares the outline with this figure
+# The check of the floorplan holds this figure near the starting utilization
 odb::dbDoubleProperty_create $block eq_synth_cell_area $cell_area
 
-utl::info FLW 902 [format "outline: cell area %.1f um2, core %.3f x %.3f um (%.1f%%), die %s" \
-  $cell_area $width $height [expr {100.0 * $cell_area / ($width * $height)}] $::env(DIE_AREA)]
+utl::info FLW 902 [format "outline: cell area %.1f um2 in the frozen core of %.2f x %.2f um, %.1f%% utilization, die %s" \
+  $cell_area [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] \
+  [expr {100.0 * $cell_area / $core_area}] $::env(DIE_AREA)]
