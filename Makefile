@@ -102,7 +102,7 @@ signoff: model cases-check
 	$(MAKE) flow-final
 	$(MAKE) flow-eco
 	$(MAKE) floorplan-check FLOW_PLACED=$(FLOW_FINAL)
-	EQ_DB=$(FLOW_FINAL) openroad -exit -no_init scripts/report_loop.tcl
+	EQ_DB=$(FLOW_FINAL) EQ_SPEF=$(ECO_RESULTS)/6_final.spef EQ_LOOP_MET=1 openroad -exit -no_init scripts/report_loop.tcl
 	EQ_DB=$(FLOW_FINAL) EQ_SPEF=$(ECO_RESULTS)/6_final.spef openroad -exit -no_init scripts/report_clocks.tcl
 	$(MAKE) scan-shift CHECKS_DB=$(FLOW_FINAL)
 	$(MAKE) xcheck
@@ -118,5 +118,7 @@ clean:
 # Layout picture for the README
 # ---------------------------------------------------------------------------
 
+# Cells coloured by unit, with the memories, keep-out and pin groups
 doc-image:
-	convert $(FLOW_REPORTS)/final_all.webp.png -resize 800x -colors 64 doc/img/eq_slice_routed.png
+	EQ_DB=$(FLOW_FINAL) EQ_OUT=doc/img/eq_slice_units.png \
+	  openroad -python -exit -no_init -threads 4 flow/scripts/unit_image.py

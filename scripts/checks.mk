@@ -54,6 +54,8 @@ scan-sim:
 
 XCHECK_ROOT ?= .
 XCHECK_DIR  ?= $(CHECKS_DIR)/xcheck
+# Power-up with both resets released together, and each one first
+XCHECK_ORDERS = together core_first fabric_first
 XCHECK_RTL   = $(addprefix $(XCHECK_ROOT)/,$(shell $(CHECKS_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 
 xcheck:
@@ -62,5 +64,7 @@ xcheck:
 	  $(XCHECK_RTL) $(XCHECK_ROOT)/sim/*.sv scripts/xcheck_tb.sv > $(XCHECK_DIR)/iverilog.log 2>&1 \
 	  || { cat $(XCHECK_DIR)/iverilog.log; echo "xcheck: FAIL: iverilog could not compile the RTL"; exit 1; }
 	cat $(XCHECK_DIR)/iverilog.log
-	set -o pipefail; timeout $(CHECKS_LIMIT) vvp -n $(XCHECK_DIR)/xcheck.vvp | tee $(XCHECK_DIR)/xcheck.log
-	grep -q '^xcheck: PASS' $(XCHECK_DIR)/xcheck.log
+	for order in $(XCHECK_ORDERS); do \
+	  set -o pipefail; timeout $(CHECKS_LIMIT) vvp -n $(XCHECK_DIR)/xcheck.vvp +order=$$order | tee $(XCHECK_DIR)/xcheck_$$order.log || exit 1; \
+	  grep -q '^xcheck: PASS' $(XCHECK_DIR)/xcheck_$$order.log || exit 1; \
+	done

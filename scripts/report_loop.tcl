@@ -2,7 +2,7 @@
 # report_loop.tcl : state metric loop slack, Vt mix and SLVT share
 # ===========================================================================
 
-# Run as: EQ_DB=placed.odb openroad -exit -no_init scripts/report_loop.tcl
+# Run as: EQ_DB=placed.odb [EQ_SPEF=final.spef] openroad -exit -no_init scripts/report_loop.tcl
 
 proc fail {message} {
   puts "report_loop: FAIL $message"
@@ -20,8 +20,8 @@ if {![file readable $db_file]} {
 }
 set slvt_limit 28.0
 
-# Libraries, slow corner. Parasitics are estimated from the global route
-# where there is one, else from placement.
+# Libraries, slow corner. Parasitics come from EQ_SPEF where it is given,
+# else they are estimated from the global route, else from placement.
 set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set patterns {asap7sc7p5t_*_LVT_SS_nldm_2*.lib* asap7sc7p5t_*_RVT_SS_nldm_2*.lib*
               asap7sc7p5t_*_SLVT_SS_nldm_2*.lib* fakeram7_128x64.lib fakeram7_64x21.lib}
@@ -39,11 +39,20 @@ read_db $db_file
 set ::SIGNOFF_MODE func
 read_sdc [file join [file dirname [info script]] .. constraints eq_slice.sdc]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-if {[grt::have_routes]} {
+if {[info exists ::env(EQ_SPEF)]} {
+  if {![file readable $::env(EQ_SPEF)]} {
+    fail "cannot read $::env(EQ_SPEF)"
+  }
+  read_spef $::env(EQ_SPEF)
+  set parasitics "extracted, [file tail $::env(EQ_SPEF)]"
+} elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
+  set parasitics "global route estimate"
 } else {
   estimate_parasitics -placement
+  set parasitics "placement estimate"
 }
+puts "report_loop: parasitics: $parasitics"
 
 # ===========================================================================
 # Vt share of the standard cells

@@ -33,6 +33,7 @@ module xcheck_tb;
   int          core_checked;
   int          fabric_checked;
   int          failures;
+  string       order;
 
   // Design under test, one slave on the bus
   eq_slice u_dut (
@@ -157,11 +158,36 @@ module xcheck_tb;
     ahb_htrans = 2'b00;
     ahb_hwrite = 1'b0;
 
-    // Power-up, ten cycles of the slower clock cover both
+    if (!$value$plusargs("order=%s", order)) begin
+      order = "together";
+    end
+
+    // Power-up, ten cycles of the slower clock cover both. Either reset may
+    // be released first, by 40 hclk cycles.
     repeat (10) @(posedge hclk);
     #0.2;
-    hresetn = 1'b1;
-    rst_n   = 1'b1;
+    case (order)
+      "together": begin
+        hresetn = 1'b1;
+        rst_n   = 1'b1;
+      end
+      "core_first": begin
+        rst_n = 1'b1;
+        repeat (40) @(posedge hclk);
+        #0.2;
+        hresetn = 1'b1;
+      end
+      "fabric_first": begin
+        hresetn = 1'b1;
+        repeat (40) @(posedge hclk);
+        #0.2;
+        rst_n = 1'b1;
+      end
+      default: begin
+        $display("xcheck: FAIL: unknown release order '%s'", order);
+        $fatal(1);
+      end
+    endcase
 
     repeat (200) @(posedge clk);
     ahb_read(12'h004, "STATUS");
@@ -173,10 +199,10 @@ module xcheck_tb;
       failures++;
     end
     if (failures > 0) begin
-      $display("xcheck: FAIL (%0d unknown samples or reads)", failures);
+      $display("xcheck: FAIL (%s release, %0d unknown samples or reads)", order, failures);
       $fatal(1);
     end
-    $display("xcheck: PASS (%0d clk and %0d hclk cycles checked)", core_checked, fabric_checked);
+    $display("xcheck: PASS (%s release, %0d clk and %0d hclk cycles checked)", order, core_checked, fabric_checked);
     $finish;
   end
 
