@@ -166,19 +166,23 @@ module xcheck_tb;
     // be released first, by 40 hclk cycles.
     repeat (10) @(posedge hclk);
     #0.2;
+    // An access in the first cycle after hresetn rises, in every order
     case (order)
       "together": begin
         hresetn = 1'b1;
         rst_n   = 1'b1;
+        ahb_read(12'h000, "first CTRL");
       end
       "core_first": begin
         rst_n = 1'b1;
         repeat (40) @(posedge hclk);
         #0.2;
         hresetn = 1'b1;
+        ahb_read(12'h000, "first CTRL");
       end
       "fabric_first": begin
         hresetn = 1'b1;
+        ahb_read(12'h000, "first CTRL");
         repeat (40) @(posedge hclk);
         #0.2;
         rst_n = 1'b1;
