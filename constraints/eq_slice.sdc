@@ -157,42 +157,46 @@ if {$sdc_mode eq "flow"} {
 # rst_n is asynchronous and has no input delay. Its path to the clear pins of
 # the synchronizer, and in test mode its bypass to every core reset, is held
 # to one core period so that a release reaches all of them in the same cycle.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-
-# rst_n has no clock, so there is no hold relation to keep
-set_false_path -hold -from [get_ports rst_n]
+# It ends at clk registers, since in func the bypass mux input that
+# test_mode stops would otherwise be an endpoint of its own. rst_n has no
+# clock, so it has no hold check and needs no hold exception.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
 
 # ===========================================================================
 # Crossings, fabric to core
 # ===========================================================================
 
-# The request, the flag acknowledge and the held access words are launched on
-# hclk and read on clk only after the request has passed the two-flop
-# synchronizer, at least two core periods later. One core period bounds them,
-# so the words settle before they are qualified.
+# The request, the flag acknowledge, the armed bit and the held access words
+# are launched on hclk and read on clk only after the request has passed the
+# two-flop synchronizer, at least two core periods later. One core period
+# bounds them, so the words settle before they are qualified.
 set fabric_launch [get_cells {
   u_ahb_slave/xfer_req*
   u_ahb_slave/reset_flag_ack*
+  u_ahb_slave/flag_armed*
   u_ahb_slave/xfer_addr*
   u_ahb_slave/xfer_write*
   u_ahb_slave/xfer_wdata*
 }]
 set_max_delay $clk_period -ignore_clock_latency -from $fabric_launch -to [get_clocks clk]
 
-# The synchronizer resolves the arrival time, so hold does not apply
+# The synchronizer resolves the arrival time of the request and flag bits,
+# and the held words stay stable from before the request until after the
+# acknowledge, so hold does not apply
 set_false_path -hold -from $fabric_launch -to [get_clocks clk]
 
 # ===========================================================================
 # Crossings, core to fabric
 # ===========================================================================
 
-# The acknowledge, the reset flag, busy, the tap load's ready flop and the
-# held response are launched on clk and read on hclk only after the
-# acknowledge or flag has passed the two-flop synchronizer, at least two
-# fabric periods later. One fabric period bounds them.
+# The acknowledge, the reset flag, the pending bit, busy, the tap load's
+# ready flop and the held response are launched on clk and read on hclk only
+# after the acknowledge or flag has passed the two-flop synchronizer, at least
+# two fabric periods later. One fabric period bounds them.
 set core_launch [get_cells {
   u_core_regs/xfer_ack*
   u_core_regs/reset_flag*
+  u_core_regs/pending*
   u_core_regs/busy*
   u_core_regs/xfer_rdata*
   u_core_regs/xfer_error*
@@ -200,5 +204,7 @@ set core_launch [get_cells {
 }]
 set_max_delay $hclk_period -ignore_clock_latency -from $core_launch -to [get_clocks hclk]
 
-# The synchronizer resolves the arrival time, so hold does not apply
+# The synchronizer resolves the arrival time of the acknowledge, flag and
+# status bits, and the held response stays stable until the request falls,
+# so hold does not apply
 set_false_path -hold -from $core_launch -to [get_clocks hclk]

@@ -236,7 +236,7 @@ in each of the following cases:
 * ``ahb_hsize`` is not 2 (32 bits), or ``ahb_haddr[1:0]`` is not 0;
 * the address is not in the map of section 7.2;
 * the core domain is in reset, or its reset has not yet been made known to
-  the fabric side (section 8.2), except for STATUS;
+  the fabric side and acknowledged (sections 8.2 and 8.3), except for STATUS;
 * a write to a read-only register (OPENED, ABORTED, DROPPED);
 * a write to BM_SHIFT, PAYLOAD or LEVELS, or any access to FE_COEF or
   FFE_TAPS, while STATUS.busy is 1;
@@ -287,12 +287,12 @@ that they count.
 coefficient and tap sets.
 
 **STATUS.** ``busy`` and ``taps`` are the core's state, passed through a
-synchronizer, so they lag it by up to three ``hclk`` cycles. ``core in
-reset`` is 1 from a core reset until the fabric side has acknowledged it
-(section 8.2). ``core reset seen`` is set when the fabric side sees a core
-reset, and is cleared by writing 1 to it. A core reset seen in the same cycle
-as such a write leaves the bit set. The bit reads 1 after power-up, since
-both domains start in reset.
+synchronizer, so they lag it by up to three ``hclk`` cycles. ``core in reset``
+is 1 from the time that the fabric side sees a core reset until the handshake
+of section 8.2 has completed, read through a synchronizer. ``core reset seen``
+is set when the fabric side sees a core reset, and is cleared by writing 1 to
+it. A core reset seen in the same cycle as such a write leaves the bit set.
+The bit reads 1 after power-up, since both domains start in reset.
 
 **BM_SHIFT.** S, the branch-metric shift of each mode, from 0 to 15.
 
@@ -343,12 +343,16 @@ or may not have been done, so software repeats it.
 8.2 Core reset to the fabric side
 ---------------------------------
 
-The core holds a reset flag from its reset until the fabric side has
-acknowledged the flag and no request is pending, and accepts no access while
-the flag is set. While the fabric side sees the flag, it answers ERROR to
-every access but STATUS, sets STATUS.core reset seen, and starts no access to
-the core. A core reset pulse shorter than an ``hclk`` cycle is therefore still
-seen on the fabric side.
+The core raises a reset flag in its reset, once the acknowledge of an earlier
+flag has fallen, and holds it until the fabric side has acknowledged it with
+no request pending. It accepts no access from its reset until the flag has
+been acknowledged and has fallen. From the time that the fabric side sees the
+core reset until that handshake has completed, it answers ERROR to every
+access but STATUS, reads STATUS.core in reset as 1, sets STATUS.core reset
+seen, and starts no access to the core. A core reset pulse shorter than an
+``hclk`` cycle is therefore still seen on the fabric side. Each rise of the
+flag is acknowledged once, after the fabric side has seen it, also across a
+fabric reset.
 
 8.3 Fabric reset alone
 ----------------------
@@ -358,16 +362,35 @@ HRESETn, and is sampled synchronously. It clears the AHB slave and STATUS,
 and the data path keeps running. The first transfer after ``hresetn`` rises is
 taken. An access to the core that is in progress when ``hresetn`` is asserted
 is completed on the handshake and its result is discarded. It may or may not
-take effect. A transfer after the reset waits until that handshake has
-finished, then proceeds normally.
+take effect, and no other register changes. A transfer after the reset waits
+until that handshake has finished, then proceeds normally.
+
+A core reset whose flag the core has not yet seen acknowledged when
+``hresetn`` is asserted, or that falls inside a fabric reset, is handshaked
+again after the fabric reset. The fabric side then sees it, so STATUS.core
+reset seen reads 1 and accesses get ERROR until the handshake completes. A
+core reset that the core had already seen acknowledged was reported before
+the fabric reset, and the fabric reset clears that report with STATUS. The
+synchronizers blur this line by up to two ``hclk`` cycles on either side of
+the edge that first samples ``hresetn`` low. A handshake that completes in
+that window may or may not be reported again, and while it is, accesses get
+ERROR as in section 7.1.
 
 8.4 Power-up
 ------------
 
 Both resets must be asserted together at power-up, for at least 8 cycles of
-each clock, with both clocks running.
+each clock, with both clocks running. They may be released in either order.
 
-8.5 Test mode
+8.5 Clock ratio
+---------------
+
+The reset handshake of section 8.2 relies on ``clk`` running at least three
+times as fast as ``hclk`` whenever either reset can be asserted, which the
+800 and 250 MHz clocks meet with a ratio of 3.2. A slower core clock, a
+bypassed core PLL for example, must be held with both domains in reset.
+
+8.6 Test mode
 -------------
 
 With ``test_mode`` at 1, ``rst_n`` bypasses the core reset synchronizer and

@@ -185,16 +185,70 @@ synchronized request or acknowledge qualifies them. STATUS.busy and
 STATUS.taps reach the fabric side through synchronizers.
 
 A core reset is made known to the fabric side by a second four-phase
-handshake. The core sets a flag in reset and clears it only when the fabric
-side has acknowledged it and no request is pending. The core accepts no
-request while the flag is set. The fabric side, while it sees the flag, drops
-its request, answers ERROR and sets the sticky STATUS bit. A core reset pulse
-shorter than an ``hclk`` cycle is therefore still seen.
+handshake, of a reset flag and its acknowledge. The core holds a pending bit
+from its reset until this handshake has completed, and accepts no request
+while it is set. The fabric side reads the flag and the pending bit through
+synchronizers. While either reads 1 it drops its request, answers ERROR to
+every access but STATUS, sets the sticky STATUS bit and starts no transfer,
+and STATUS.core in reset reads 1. A core reset pulse shorter than an ``hclk``
+cycle is therefore still seen.
 
-The request flop and the fabric's acknowledge synchronizer are not cleared
-by ``hresetn``. An access that the core has begun completes on the handshake,
-and its result is discarded if the fabric side was reset meanwhile. The next
-transfer waits until the handshake is idle. So an old acknowledge can never
+The acknowledge must rise exactly once for each rise of the flag, and only
+after the fabric side has seen that rise. If it rose again for a flag that it
+had already answered, a second core reset could complete its handshake on the
+old acknowledge before the fabric side had seen it, and the core could then
+execute a request that the fabric side had dropped and answered with ERROR.
+A fabric reset must clear the acknowledge, so that both sides start from a
+known state at power-up. The fabric side therefore holds an armed bit, which
+is cleared by ``hresetn``. The acknowledge rises only while armed, so after a
+fabric reset it stays low until the flag has been seen low and high again.
+The core reads the armed bit through a synchronizer and holds its flag low
+while the bit reads 0, which lets a freshly reset fabric side see the flag
+low, and the handshake then starts again.
+
+The fabric's flag synchronizer is not reset, so in the first cycles after a
+fabric reset it still holds samples taken before the core saw armed fall. The
+fabric side therefore arms only on a flag read as 0 from the fourth ``hclk``
+edge after ``hresetn`` rises. The core lowers its flag within four ``clk``
+edges of armed falling, which is within two ``hclk`` cycles while ``clk`` runs
+at least three times as fast as ``hclk`` (3.2 times at 800 and 250 MHz), so
+that read comes from a sample taken after the core lowered the flag.
+
+The registers of the flag handshake are listed in the following table. The
+rules of each register are applied in the order given, and the first that
+holds decides. The synchronized values are said to read 0 or 1.
+
+=============  ======  ==============================================================
+Register       Clock   Next value
+=============  ======  ==============================================================
+pending        clk     1 in core reset; 0 when armed reads 1, the flag is 1, the
+                       acknowledge reads 1 and the request reads 0; else held
+reset flag     clk     0 when armed reads 0; 0 out of core reset when the flag is 1,
+                       the acknowledge reads 1 and the request reads 0; 1 when the
+                       acknowledge reads 0 and the core is in reset or pending is
+                       1; else held
+armed          hclk    0 in fabric reset; 1 from the fourth edge after release when
+                       the flag reads 0; else held
+acknowledge    hclk    0 in fabric reset; 1 when armed, the flag reads 1 and the
+                       request is 0; else 0
+=============  ======  ==============================================================
+
+At power-up both resets are asserted. pending is 1 and the fabric side drops
+its request. armed and the acknowledge are 0, so the flag is held low. The
+fabric side arms after ``hresetn`` rises, the core then raises the flag, and
+the handshake completes after both resets have ended, in either order of
+release. Every register of both handshakes is then known, also in a
+four-state simulation, and the sticky bit reads 1.
+
+The request flop and the fabric's acknowledge synchronizer of the access
+handshake are not cleared by ``hresetn``. An access that the core has begun
+completes on the handshake, and its result is discarded if the fabric side
+was reset meanwhile. The fabric side starts a transfer only out of its own
+reset and when both handshakes are idle, with its request low, the
+synchronized access
+acknowledge low, the flag acknowledge low and the flag read as 0. The core
+raises its access acknowledge once for each request that it accepts, and
+lowers it when it reads the request low. So an old acknowledge can never
 answer a new access.
 
 5.3 Resets
@@ -205,8 +259,23 @@ synchronizer on ``clk``. The synchronizer's output passes through two more
 ``clk`` flops, so that the core reset is asserted and released on a clock
 edge at every flop, and a memory's address and write enable never leave
 reset in different cycles. In test mode ``rst_n`` bypasses the synchronizer.
-Every flop but the synchronizer's uses a synchronous reset, because the
-ASAP7 scan flops have no asynchronous reset.
+Every other flop that has a reset uses a synchronous one, because the ASAP7
+scan flops have no asynchronous reset. The crossing registers listed in the
+following table have no reset, so that a reset of one domain does not
+disturb what the other domain is still reading.
+
+=====================================  ======  ==================================
+Registers                              Clock   Loaded
+=====================================  ======  ==================================
+request                                hclk    set at a transfer's start, cleared
+                                               on the acknowledge or on a core
+                                               reset read on the fabric side
+address, direction, write data         hclk    at a transfer's start
+read data, error bit                   clk     when the core accepts a request,
+                                               and read data again at a memory
+                                               read
+two-flop synchronizers, both sides     both    every cycle
+=====================================  ======  ==================================
 
 ``hresetn`` is released on an ``hclk`` edge, as AHB requires of HRESETn, and
 the fabric flops use it directly as a synchronous reset. It is timed as an
@@ -218,13 +287,20 @@ the fabric flops use it directly as a synchronous reset. It is timed as an
 6.1 Outline
 -----------
 
-The core is derived from the synthesized netlist at FFE_TAPS = 7. Its cell
-area, memories included, is 7,783 um2, and at 54% utilization the core needs
-14,413 um2. At an aspect ratio of 1.4 this gives 142.02 x 101.52 um, with the
-width on the 0.108 um site and track grid and the height on pairs of 0.27 um
-rows. A margin of 1.08 um on each side gives a die of 144.18 x 103.68 um,
-which is 14,949 um2. The 15 x 15 um keep-out at the northeast corner of the
-die has no rows, a placement blockage and routing blockages on M1 to M3.
+The core was derived at RTL freeze from the synthesized netlist at
+FFE_TAPS = 7. Its cell area, memories included, was 7,783 um2, and at 54%
+utilization the core needed 14,413 um2. At an aspect ratio of 1.4 this gives
+142.02 x 101.52 um, with the width on the 0.108 um site and track grid and
+the height on pairs of 0.27 um rows. A margin of 1.08 um on each side gives a
+die of 144.18 x 103.68 um, which is 14,949 um2. The 15 x 15 um keep-out at the
+northeast corner of the die has no rows, a placement blockage and routing
+blockages on M1 to M3.
+
+The outline is frozen. The die and core are settings of the flow, and the
+outline hook no longer derives them from the netlist that it is given. It
+reports the utilization that the netlist gives in the frozen core, and the
+floorplan check holds that figure within one point of 54%, so that a netlist
+that has grown or shrunk is caught before placement.
 
 6.2 Placement
 -------------

@@ -49,6 +49,8 @@ module access_pair #(
   logic [1:0]        xfer_error;
   logic [1:0]        reset_flag;
   logic [1:0]        reset_flag_ack;
+  logic [1:0]        flag_armed;
+  logic [1:0]        core_pending;
 
   logic [1:0][31:0]  ahb_hrdata;
   logic [1:0]        ahb_hreadyout;
@@ -91,7 +93,9 @@ module access_pair #(
     .xfer_rdata     (xfer_rdata[0]),
     .xfer_error     (xfer_error[0]),
     .reset_flag     (reset_flag[0]),
+    .core_pending   (core_pending[0]),
     .reset_flag_ack (reset_flag_ack[0]),
+    .flag_armed     (flag_armed[0]),
     .busy           (busy[0]),
     .taps_ready     (taps_ready)
   );
@@ -117,7 +121,9 @@ module access_pair #(
     .xfer_rdata     (xfer_rdata[1]),
     .xfer_error     (xfer_error[1]),
     .reset_flag     (reset_flag[1]),
+    .core_pending   (core_pending[1]),
     .reset_flag_ack (reset_flag_ack[1]),
+    .flag_armed     (flag_armed[1]),
     .busy           (busy[1]),
     .taps_ready     (taps_ready)
   );
@@ -133,7 +139,9 @@ module access_pair #(
     .xfer_rdata         (xfer_rdata[0]),
     .xfer_error         (xfer_error[0]),
     .reset_flag         (reset_flag[0]),
+    .core_pending       (core_pending[0]),
     .reset_flag_ack     (reset_flag_ack[0]),
+    .flag_armed         (flag_armed[0]),
     .run                (run[0]),
     .mode               (mode[0]),
     .profile            (profile[0]),
@@ -178,7 +186,9 @@ module access_pair #(
     .xfer_rdata         (xfer_rdata[1]),
     .xfer_error         (xfer_error[1]),
     .reset_flag         (reset_flag[1]),
+    .core_pending       (core_pending[1]),
     .reset_flag_ack     (reset_flag_ack[1]),
+    .flag_armed         (flag_armed[1]),
     .run                (run[1]),
     .mode               (mode[1]),
     .profile            (profile[1]),

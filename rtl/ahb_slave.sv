@@ -26,7 +26,9 @@ module ahb_slave (
   input  logic        xfer_error,
 
   input  logic        reset_flag,
+  input  logic        core_pending,
   output logic        reset_flag_ack,
+  output logic        flag_armed,
 
   input  logic        busy,
   input  logic        taps_ready
@@ -44,9 +46,12 @@ module ahb_slave (
   logic        access_write;
   logic        status_write;
   logic        sticky_seen;
+  logic [1:0]  arm_wait;
 
   logic        ack_sync;
   logic        flag_sync;
+  logic        pending_sync;
+  logic        core_held;
   logic        busy_sync;
   logic        taps_sync;
 
@@ -65,6 +70,17 @@ module ahb_slave (
     .d   (reset_flag),
     .q   (flag_sync)
   );
+
+  sync_2ff u_sync_pending (
+    .clk (hclk),
+    .d   (core_pending),
+    .q   (pending_sync)
+  );
+
+  // The core is held from its reset until its flag has been acknowledged.
+  // After a fabric reset its flag stays low until this side has armed, so
+  // the pending bit covers that gap.
+  assign core_held = flag_sync | pending_sync;
 
   sync_2ff u_sync_busy (
     .clk (hclk),
@@ -108,8 +124,8 @@ module ahb_slave (
   logic [31:0] status_value;
 
   // A write in its data phase is applied before a read that follows it
-  assign sticky_next  = flag_sync | (sticky_seen & ~(status_write & ahb_hwdata[3]));
-  assign status_value = {28'd0, sticky_next, flag_sync, taps_sync, busy_sync};
+  assign sticky_next  = core_held | (sticky_seen & ~(status_write & ahb_hwdata[3]));
+  assign status_value = {28'd0, sticky_next, core_held, taps_sync, busy_sync};
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -126,14 +142,15 @@ module ahb_slave (
   logic handshake_idle;
   logic start;
 
-  assign handshake_idle = ~xfer_req & ~ack_sync & ~reset_flag_ack & ~flag_sync;
+  assign handshake_idle = ~xfer_req & ~ack_sync & ~reset_flag_ack & ~core_held;
   assign start          = hresetn & (state == START) & handshake_idle;
 
   // The request and the held access have no fabric reset. An access that the
   // core may already have begun finishes on the handshake with the values it
-  // was issued with, and its answer is dropped.
+  // was issued with, and its answer is dropped. The request falls while the
+  // core is held, which also gives it a value at power-up.
   always_ff @(posedge hclk) begin
-    if (flag_sync) begin
+    if (core_held) begin
       xfer_req <= 1'b0;
     end else if (ack_sync) begin
       xfer_req <= 1'b0;
@@ -150,13 +167,33 @@ module ahb_slave (
     end
   end
 
+  // The acknowledge rises only once the flag has been seen low since the
+  // fabric reset. A reset while the flag is high would otherwise let the
+  // acknowledge rise a second time for a flag that it had already answered.
+  // The flag synchronizer keeps samples from before the reset, and the core
+  // takes up to two hclk cycles to lower its flag, so the flag is read from
+  // the fourth edge after release.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      arm_wait   <= 2'd0;
+      flag_armed <= 1'b0;
+    end else begin
+      if (arm_wait != 2'd3) begin
+        arm_wait <= arm_wait + 2'd1;
+      end
+      if (arm_wait == 2'd3 && !flag_sync) begin
+        flag_armed <= 1'b1;
+      end
+    end
+  end
+
   // The flag is acknowledged a cycle after the request is low, so the core
   // sees the request fall before it sees the acknowledge rise.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       reset_flag_ack <= 1'b0;
     end else begin
-      reset_flag_ack <= flag_sync & ~xfer_req;
+      reset_flag_ack <= flag_armed & flag_sync & ~xfer_req;
     end
   end
 
@@ -195,7 +232,7 @@ module ahb_slave (
               if (!ahb_hwrite) begin
                 ahb_hrdata <= status_value;
               end
-            end else if (flag_sync) begin
+            end else if (core_held) begin
               state         <= ERROR_FIRST;
               ahb_hreadyout <= 1'b0;
               ahb_hresp     <= 1'b1;
@@ -212,7 +249,7 @@ module ahb_slave (
         end
 
         START: begin
-          if (flag_sync) begin
+          if (core_held) begin
             state     <= ERROR_FIRST;
             ahb_hresp <= 1'b1;
           end else if (handshake_idle) begin
@@ -221,7 +258,7 @@ module ahb_slave (
         end
 
         WAIT_ACK: begin
-          if (flag_sync || (ack_sync && xfer_error)) begin
+          if (core_held || (ack_sync && xfer_error)) begin
             state     <= ERROR_FIRST;
             ahb_hresp <= 1'b1;
           end else if (ack_sync) begin

@@ -17,7 +17,9 @@ module core_regs
   output logic         xfer_error,
 
   output logic         reset_flag,
+  output logic         core_pending,
   input  logic         reset_flag_ack,
+  input  logic         flag_armed,
 
   output logic         run,
   output logic         mode,
@@ -71,6 +73,7 @@ module core_regs
   logic        pending;
   logic        req_sync;
   logic        flag_ack_sync;
+  logic        flag_armed_sync;
 
   logic [3:0]  shift_50g;
   logic [3:0]  shift_10g;
@@ -94,6 +97,12 @@ module core_regs
     .q   (flag_ack_sync)
   );
 
+  sync_2ff u_sync_flag_armed (
+    .clk (clk),
+    .d   (flag_armed),
+    .q   (flag_armed_sync)
+  );
+
   // ---------------------------------------------------------------------------
   // Reset flag
   // ---------------------------------------------------------------------------
@@ -105,13 +114,21 @@ module core_regs
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       pending <= 1'b1;
-      if (!flag_ack_sync) begin
-        reset_flag <= 1'b1;
-      end
-    end else if (reset_flag && flag_ack_sync && !req_sync) begin
-      pending    <= 1'b0;
+    end else if (flag_armed_sync && reset_flag && flag_ack_sync && !req_sync) begin
+      pending <= 1'b0;
+    end
+  end
+
+  assign core_pending = pending;
+
+  // A fabric reset clears the fabric's armed bit. The flag is then held low
+  // until the fabric side has seen it low, and the handshake starts again.
+  always_ff @(posedge clk) begin
+    if (!flag_armed_sync) begin
       reset_flag <= 1'b0;
-    end else if (pending && !flag_ack_sync) begin
+    end else if (core_rst_n && reset_flag && flag_ack_sync && !req_sync) begin
+      reset_flag <= 1'b0;
+    end else if ((!core_rst_n || pending) && !flag_ack_sync) begin
       reset_flag <= 1'b1;
     end
   end

@@ -53,6 +53,8 @@ module eq_slice
   logic                     xfer_error;
   logic                     reset_flag;
   logic                     reset_flag_ack;
+  logic                     flag_armed;
+  logic                     core_pending;
 
   logic                     run;
   logic                     mode;
@@ -149,7 +151,9 @@ module eq_slice
     .xfer_rdata     (xfer_rdata),
     .xfer_error     (xfer_error),
     .reset_flag     (reset_flag),
+    .core_pending   (core_pending),
     .reset_flag_ack (reset_flag_ack),
+    .flag_armed     (flag_armed),
     .busy           (busy),
     .taps_ready     (taps_loaded)
   );
@@ -165,7 +169,9 @@ module eq_slice
     .xfer_rdata         (xfer_rdata),
     .xfer_error         (xfer_error),
     .reset_flag         (reset_flag),
+    .core_pending       (core_pending),
     .reset_flag_ack     (reset_flag_ack),
+    .flag_armed         (flag_armed),
     .run                (run),
     .mode               (mode),
     .profile            (profile),

@@ -75,9 +75,10 @@ input_ns  = [0.0, 2.0]
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb_slave.reset_flag_ack", "u_ahb_slave.xfer_req", "u_core_regs.busy",
-          "u_core_regs.reset_flag", "u_core_regs.xfer_ack", "u_ffe.taps_loaded"]
-reason = "handshake request and acknowledge, core reset flag and its acknowledge, STATUS busy and taps"
+from   = ["u_ahb_slave.reset_flag_ack", "u_ahb_slave.flag_armed", "u_ahb_slave.xfer_req",
+          "u_core_regs.busy", "u_core_regs.pending", "u_core_regs.reset_flag",
+          "u_core_regs.xfer_ack", "u_ffe.taps_loaded"]
+reason = "handshake request and acknowledge, core reset flag, its acknowledge and armed bit, core pending bit, STATUS busy and taps"
 
 [[crossing]]
 scheme = "reset"
