@@ -13,10 +13,14 @@ The plan was reviewed before any design work, against the requirements alone,
 by working concrete cases through it: ordinary operation, limits, errors, mode
 changes, resets of each domain and the timing, area and power budgets. Each
 fault below was shown with a failing case, and the plan was fixed before the
-RTL was written. A second reading of the plan added the cases R2-1 to R2-5. The
-last column names the testbench case or run, model check or flow run that
-covers the fault. Cases and runs are named as in their ``+test`` argument,
-where one run can hold several cases (``abort-runctl``, for example).
+RTL was written. A second reading of the plan added the cases R2-1 to R2-5.
+The fix of F-1 changed the crossing handshake after the RTL freeze. Its
+sections of the plan were reviewed twice before the RTL changed, each time by
+a reviewer who had only the requirements and those sections, which added the
+cases R3-1 to R3-7 and R4-1 to R4-4. The last column names the testbench case
+or run, model check or flow run that covers the fault. Cases and runs are
+named as in their ``+test`` argument, where one run can hold several cases
+(``abort-runctl``, for example).
 
 2 Findings
 ==========
@@ -168,10 +172,100 @@ table.
        fabric reset a dropped transfer's read data answers a new read with
        OKAY.
      - medium
-     - None yet. The fabric side must not raise the acknowledge again for a
-       flag that it has already answered. The fix changes the handshake of
-       the crossings section, so it is reviewed before the RTL changes.
-     - ``formal-tap-write``, which fails until the fix (open).
+     - An armed bit on the fabric side, cleared by ``hresetn``. The
+       acknowledge rises only while armed, and the core holds its flag low
+       while armed reads 0, so the handshake restarts after a fabric reset.
+       The core's pending bit is read on the fabric side.
+     - ``reset_handshake`` (fails on the frozen RTL); ``formal-tap-write``.
+   * - R3-1
+     - Review of the F-1 fix. After a one-cycle ``hresetn`` the fabric side
+       arms on a flag sample taken before the core lowered its flag, so one
+       core reset gets two acknowledges, and the second completes the next
+       core reset before the fabric side has seen it. The core then executes
+       a write that the fabric side answered with ERROR.
+     - high
+     - The fabric side arms only from the fourth ``hclk`` edge after
+       ``hresetn`` rises, and ``clk`` must run at least three times as fast
+       as ``hclk``.
+     - ``reset_handshake`` (one-cycle fabric reset at the flag's rise, second
+       core pulse 16 to 24 ns after the first).
+   * - R3-2
+     - The rules of the flag and the pending bit could be read so that the
+       flag rises in reset while the old acknowledge is high, or pending
+       clears on an old acknowledge without the flag having risen. Either
+       reading lets the core execute a dropped request.
+     - high
+     - The rules are given as a table in priority order.
+     - ``reset_handshake`` (two 1 ns core pulses, the second 8 to 20 ns after
+       the first handshake).
+   * - R3-3
+     - The core's synchronizers of the request, the acknowledge and armed
+       were cleared by the core reset, so they read 0 in reset and the core
+       completed on the previous acknowledge.
+     - medium
+     - The synchronizers of both sides have no reset.
+     - ``reset_handshake`` (3 ns core pulse while the acknowledge is high).
+   * - R3-4
+     - The core reset cleared the held read data and error bit, so a read cut
+       by a core reset could get OKAY with data 0.
+     - medium
+     - The held response has no reset.
+     - ``reset_handshake`` (1 ns core pulse swept across a read's
+       acknowledge).
+   * - R3-5
+     - ``hresetn`` cleared the held address and write data of a request that
+       stays high, so the core could execute it with address 0.
+     - medium
+     - The held words are loaded only at a transfer's start and have no
+       reset.
+     - ``fabric_reset`` (one-cycle fabric reset after a write's request
+       rises, every register read back).
+   * - R3-6
+     - The request flop has no reset, so at power-up its unknown value can
+       lock the flag and acknowledge loop in a four-state simulation.
+     - medium
+     - The request falls while the core is held, which the pending bit
+       covers from power-up.
+     - ``make xcheck`` (both resets released together and each first, with an
+       access in the first cycle after ``hresetn``).
+   * - R3-7
+     - The interface promised that every core reset near a fabric reset is
+       reported again, which fails when the core took the acknowledge just
+       before the fabric reset.
+     - low
+     - The interface states which core resets are handshaked again.
+     - ``reset_handshake`` (fabric reset swept across the acknowledge).
+   * - R4-1
+     - Second review. The flag rule "1 in core reset" could still be read as
+       unconditional, which brings back the executed dropped read.
+     - medium
+     - The rule reads "1 when the acknowledge reads 0 and the core is in
+       reset or pending". A bench assertion checks that the flag never
+       rises while the acknowledge reads 1.
+     - ``reset_handshake`` (two 1 ns pulses 2 to 40 ns apart with
+       back-to-back reads); the flag assertion in every run.
+   * - R4-2
+     - The start of a transfer was not stated as gated by ``hresetn``, so a
+       write whose data phase meets a fabric reset could start with unknown
+       data.
+     - medium
+     - The start is gated by ``hresetn``, as the RTL does, and the interface
+       says that such an access has no effect.
+     - ``fabric_reset`` (CTRL write with a one-cycle fabric reset in its data
+       phase).
+   * - R4-3
+     - The line of interface 8.3 between reported and not reported core
+       resets is blurred by the synchronizers by about two ``hclk`` cycles.
+     - low
+     - The interface gives the window in which either outcome is correct.
+     - ``reset_handshake``.
+   * - R4-4
+     - The fourth-edge rule needs ``clk`` at least three times ``hclk``, and
+       the interface did not say so.
+     - low
+     - Interface 8.5 states the ratio as an operating condition, and the
+       bench asserts it.
+     - The clock ratio assertion in every run.
 
 3 Cases that held
 =================

@@ -422,22 +422,23 @@ slack at placement with LVT and RVT, so no SLVT is spent yet.
 8.1 RTL freeze
 --------------
 
-The RTL is frozen at commit 9e0b816, the last that changed ``rtl/``, with the
-outline of section 6.1, which joins the specification's limits. The frozen
+The RTL was frozen at commit 9e0b816 with the outline of section 6.1, which
+has joined the specification's limits as a goal on the die area. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test, and comes with a run record. One such change has been made, to the
+reset handshake for design review F-1, and the outline stays frozen. The
 figures are shown in the following table.
 
-==============  ==========================
+==============  ==================================================
 Item            Value
-==============  ==========================
-RTL             commit 9e0b816
+==============  ==================================================
+RTL at freeze   commit 9e0b816
+RTL now         commit 351815d, reset handshake (F-1), run R10
 Die             144.18 x 103.68 um
 Core            142.02 x 101.52 um
 Die area        14,949 um2
 FFE_TAPS        7
-==============  ==========================
-
-After the freeze an RTL change needs a reason from a report, a review or a
-failing test, and comes with a run record.
+==============  ==================================================
 
 9 Verification
 ==============
