@@ -108,18 +108,23 @@ VIEWS_DB     ?= $(VIEWS_SOURCE)/6_final.odb
 VIEWS_GDS    ?= $(VIEWS_SOURCE)/6_final.gds
 VIEWS_SPEF   ?= $(VIEWS_SOURCE)/6_final.spef
 VIEWS_SDC    ?= $(FLOW_ROOT)/constraints/eq_slice.sdc
-VIEWS_FILES   = eq_slice.gds eq_slice.spef eq_slice.lef eq_slice.v eq_slice.pg.v \
-                eq_slice.sdc eq_slice_ss.lib eq_slice_ff.lib
+VIEWS_FILES   = eq_slice.gds eq_slice.lef eq_slice.v eq_slice.pg.v \
+                eq_slice_ss.lib eq_slice_ff.lib eq_slice_ss.spef eq_slice_ff.spef \
+                eq_slice_func.sdc eq_slice_shift.sdc
 
-# Corner libraries as the flow's settings list them
-flow_libs = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+# Corner libraries and other values as the flow's settings give them
+flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
 VIEWS_SESSION = EQ_DB=$(VIEWS_DB) EQ_SPEF=$(VIEWS_SPEF) EQ_SDC=$(VIEWS_SDC) EQ_VIEWS_DIR=$(VIEWS_DIR) \
                 $(OPENROAD_BATCH) $(FLOW_ROOT)/flow/scripts/write_views.tcl
 
 # Each timing model is written in a session with only its own corner loaded.
 # With both corners in one session, the fast model took the slow corner's
-# clock-to-output delays.
+# clock-to-output delays. The constraints of each mode are written as read
+# on the layout at the slow corner, as in sign-off.
+#
+# ASAP7 has one set of extraction rules, so the SS and FF parasitics are the
+# same extraction, written under both corner names.
 define views_session
 	@start=$$SECONDS; echo "views: $(1) ..."; \
 	EQ_VIEW=$(1) EQ_LIBS='$(2)' $(VIEWS_SESSION) > $(VIEWS_DIR)/logs/$(1).log 2>&1 \
@@ -127,22 +132,56 @@ define views_session
 	echo "views: $(1) done in $$((SECONDS - start)) s"
 endef
 
-.PHONY: views
+.PHONY: views views-check
 views:
 	@for file in $(VIEWS_DB) $(VIEWS_GDS) $(VIEWS_SPEF) $(VIEWS_SDC); do \
 	  test -s $$file || { echo "views: FAIL: $$file is missing or empty"; exit 1; }; \
 	done
 	mkdir -p $(VIEWS_DIR)/logs
 	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
-	cp $(VIEWS_GDS)  $(VIEWS_DIR)/eq_slice.gds
-	cp $(VIEWS_SPEF) $(VIEWS_DIR)/eq_slice.spef
-	$(call views_session,abstract,$(call flow_libs,SLOW_LIB_FILES))
-	$(call views_session,ss,$(call flow_libs,SLOW_LIB_FILES))
-	$(call views_session,ff,$(call flow_libs,FAST_LIB_FILES))
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/eq_slice.gds
+	cp $(VIEWS_SPEF) $(VIEWS_DIR)/eq_slice_ss.spef
+	cp $(VIEWS_SPEF) $(VIEWS_DIR)/eq_slice_ff.spef
+	$(call views_session,abstract,$(call flow_setting,SLOW_LIB_FILES))
+	$(call views_session,shift,$(call flow_setting,SLOW_LIB_FILES))
+	$(call views_session,ss,$(call flow_setting,SLOW_LIB_FILES))
+	$(call views_session,ff,$(call flow_setting,FAST_LIB_FILES))
 	@for file in $(VIEWS_FILES); do \
 	  test -s $(VIEWS_DIR)/$$file || { echo "views: FAIL: $$file is missing or empty"; exit 1; }; \
 	done
 	@echo "views: $(words $(VIEWS_FILES)) views in $(VIEWS_DIR)"
+
+# Each view read back by the tool that consumes it. Every step keeps its
+# output in logs/ and prints only its findings, and all steps run before the
+# target fails, so that one report shows every fault.
+VIEWS_CHECK      = EQ_VIEWS_DIR=$(VIEWS_DIR) sta -no_init -no_splash -exit -threads 4 $(FLOW_ROOT)/scripts/check_views_timing.tcl
+VIEWS_CHECK_FAIL = $(VIEWS_DIR)/logs/check_failed
+
+define views_check_step
+	@$(1) > $(VIEWS_DIR)/logs/check_$(2).out 2>&1; status=$$?; \
+	sed -n '/^check_views:\|^corner\|^ss \|^ff \|^Warning\|^Error/p' $(VIEWS_DIR)/logs/check_$(2).out; \
+	test $$status -eq 0 || echo $(2) >> $(VIEWS_CHECK_FAIL)
+endef
+
+views-check:
+	@for file in $(VIEWS_FILES); do \
+	  test -s $(VIEWS_DIR)/$$file || { echo "views-check: FAIL: $$file is missing or empty"; exit 1; }; \
+	done
+	@mkdir -p $(VIEWS_DIR)/logs
+	@rm -f $(VIEWS_CHECK_FAIL)
+	$(call views_check_step,$(PYTHON_EXE) $(FLOW_ROOT)/scripts/check_views_gds.py $(VIEWS_DIR),gds)
+	$(call views_check_step,EQ_LEFS='$(FLOW_LEFS)' EQ_KEEPOUT=$(call flow_setting,EQ_KEEPOUT) EQ_VIEWS_DIR=$(VIEWS_DIR) \
+	  $(OPENROAD_BATCH) $(FLOW_ROOT)/scripts/check_views_abstract.tcl,abstract)
+	$(call views_check_step,EQ_STEP=constraints EQ_CORNER=ss EQ_MODE=func EQ_LIBS='$(call flow_setting,SLOW_LIB_FILES)' $(VIEWS_CHECK),constraints_ss_func)
+	$(call views_check_step,EQ_STEP=constraints EQ_CORNER=ss EQ_MODE=shift EQ_LIBS='$(call flow_setting,SLOW_LIB_FILES)' $(VIEWS_CHECK),constraints_ss_shift)
+	$(call views_check_step,EQ_STEP=constraints EQ_CORNER=ff EQ_MODE=func EQ_LIBS='$(call flow_setting,FAST_LIB_FILES)' $(VIEWS_CHECK),constraints_ff_func)
+	$(call views_check_step,EQ_STEP=constraints EQ_CORNER=ff EQ_MODE=shift EQ_LIBS='$(call flow_setting,FAST_LIB_FILES)' $(VIEWS_CHECK),constraints_ff_shift)
+	$(call views_check_step,EQ_STEP=flat EQ_CORNER=ss EQ_SDC=$(VIEWS_SDC) EQ_LIBS='$(call flow_setting,SLOW_LIB_FILES)' $(VIEWS_CHECK),flat_ss)
+	$(call views_check_step,EQ_STEP=model EQ_CORNER=ss $(VIEWS_CHECK),model_ss)
+	$(call views_check_step,EQ_STEP=flat EQ_CORNER=ff EQ_SDC=$(VIEWS_SDC) EQ_LIBS='$(call flow_setting,FAST_LIB_FILES)' $(VIEWS_CHECK),flat_ff)
+	$(call views_check_step,EQ_STEP=model EQ_CORNER=ff $(VIEWS_CHECK),model_ff)
+	@test ! -s $(VIEWS_CHECK_FAIL) || { echo "views-check: FAIL: $$(tr '\n' ' ' < $(VIEWS_CHECK_FAIL))"; exit 1; }
+	@echo "views-check: PASS, every view read back"
 
 # ===========================================================================
 # ECO

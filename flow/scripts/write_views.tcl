@@ -5,7 +5,7 @@
 set view    $::env(EQ_VIEW)
 set out_dir $::env(EQ_VIEWS_DIR)
 
-if {$view ni {abstract ss ff}} {
+if {$view ni {abstract shift ss ff}} {
   error "write_views: unknown view '$view'"
 }
 if {[llength $::env(EQ_LIBS)] == 0} {
@@ -21,22 +21,22 @@ foreach lib $::env(EQ_LIBS) {
 }
 read_db $::env(EQ_DB)
 
-set ::SIGNOFF_MODE     func
+set ::SIGNOFF_MODE     [expr {$view eq "shift" ? "shift" : "func"}]
 set ::clock_tree_built 1
 
 # The models are written without the port drivers. write_timing_model
 # would count the clock port's driver into every arc, and the top adds its
 # own drivers.
-if {$view ne "abstract"} {
+if {$view in {ss ff}} {
   set ::EQ_VIEW_NO_DRIVER 1
 }
 
 # The timing sessions read the parasitics after the constraints and write
 # the model before any report. Once the design had been timed with its
 # parasitics, the model's output tables kept the old port load and came out
-# 13 to 45 ps slow. The abstract session reads the parasitics first, so that
-# the port budgets take the same reference registers as in sign-off.
-if {$view eq "abstract"} {
+# 13 to 45 ps slow. The constraint sessions read the parasitics first, so
+# that the port budgets take the same reference registers as in sign-off.
+if {$view in {abstract shift}} {
   read_spef $::env(EQ_SPEF)
   read_sdc  $::env(EQ_SDC)
 } else {
@@ -70,7 +70,7 @@ if {$view eq "abstract"} {
   write_verilog -remove_cells $physical_masters $out_dir/eq_slice.v
   write_verilog -include_pwr_gnd                $out_dir/eq_slice.pg.v
 
-  write_sdc -no_timestamp $out_dir/eq_slice.sdc
+  write_sdc -no_timestamp $out_dir/eq_slice_func.sdc
 
   set tech  [[ord::get_db] getTech]
   set block [ord::get_db_block]
@@ -274,8 +274,69 @@ if {$view eq "abstract"} {
     file delete $out_dir/eq_slice.lef
     error "write_views: abstract keep-out: [join $failures {, }]"
   }
+} elseif {$view eq "shift"} {
+  write_sdc -no_timestamp $out_dir/eq_slice_shift.sdc
 } else {
-  write_timing_model -library_name eq_slice_$view -cell_name eq_slice $out_dir/eq_slice_$view.lib
+  write_timing_model -library_name eq_slice_$view -cell_name eq_slice $out_dir/logs/eq_slice_${view}_written.lib
+
+  # write_timing_model leaves the derates out. The chip's derates reach the
+  # model's delays but not its setup and hold, which came out up to 18 ps
+  # optimistic at SS and 10 ps at FF. They are replaced by the derated
+  # values timed here: data delay from the port, less the clock latency,
+  # plus the check. A port that the constraints time only by an exception
+  # (rst_n) keeps the written values.
+  set constraints [dict create]
+  foreach port [all_inputs -no_clocks] {
+    set port_name [get_full_name $port]
+    foreach transition {rise fall} {
+      foreach {check delay} {setup max hold min} {
+        foreach path [find_timing_paths -${transition}_from $port -path_delay $delay -group_path_count 20 -endpoint_path_count 2] {
+          if {![$path is_check]} {
+            continue
+          }
+          set clock_pin [get_full_name [lindex [get_property [$path target_clk] sources] 0]]
+          set points    [get_property $path points]
+          set data      [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+          set latency   [sta::time_sta_ui [$path target_clk_delay]]
+          set margin    [sta::time_sta_ui [$path margin]]
+          set value     [expr {$check eq "setup" ? $data - $latency + $margin : $latency - $data + $margin}]
+          set key       [list $port_name $clock_pin $check $transition]
+          if {![dict exists $constraints $key] || $value > [dict get $constraints $key]} {
+            dict set constraints $key $value
+          }
+        }
+      }
+    }
+  }
+
+  set input    [open $out_dir/logs/eq_slice_${view}_written.lib]
+  set output   [open $out_dir/eq_slice_$view.lib w]
+  set replaced 0
+  set kept     {}
+  set check    ""
+  foreach line [split [read -nonewline $input] "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set check ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(setup|hold)_(rising|falling)\s*;} $line -> check]} {
+    } elseif {[regexp {^\s*timing_type\s*:} $line]} {
+      set check ""
+    } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> transition]} {
+    } elseif {$check ne "" && [regexp {^(\s*values\(")[^"]*("\);\s*)$} $line -> head tail]} {
+      set key [list $pin $related $check $transition]
+      if {[dict exists $constraints $key]} {
+        set line [format "%s%.5f%s" $head [dict get $constraints $key] $tail]
+        incr replaced
+      } else {
+        lappend kept "$pin $check $transition"
+      }
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  puts "write_views: $replaced setup and hold values of eq_slice_$view.lib replaced by derated ones"
+  puts "write_views: [llength $kept] kept as written, without a timed check: [join $kept {, }]"
 
   # Worst paths, for the log
   report_checks -path_delay max -group_path_count 1

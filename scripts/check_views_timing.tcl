@@ -1,0 +1,329 @@
+# ===========================================================================
+# check_views_timing.tcl : timing views read back in OpenSTA
+# ===========================================================================
+
+# Run as: EQ_STEP=constraints|flat|model EQ_CORNER=ss|ff [EQ_MODE=func|shift]
+#         EQ_VIEWS_DIR=views EQ_LIBS="platform Liberty" [EQ_SDC=eq_slice.sdc]
+#         sta -no_init -no_splash -exit -threads 4 scripts/check_views_timing.tcl
+
+proc fail {message} {
+  puts "check_views: FAIL: $message"
+  exit 1
+}
+
+foreach name {EQ_STEP EQ_CORNER EQ_VIEWS_DIR} {
+  if {![info exists ::env($name)]} {
+    fail "$name is not set"
+  }
+}
+set step   $::env(EQ_STEP)
+set corner $::env(EQ_CORNER)
+set views  $::env(EQ_VIEWS_DIR)
+set mode   [expr {[info exists ::env(EQ_MODE)] ? $::env(EQ_MODE) : "func"}]
+if {$step ni {constraints flat model} || $corner ni {ss ff} || $mode ni {func shift}} {
+  fail "unknown step '$step', corner '$corner' or mode '$mode'"
+}
+set tag [expr {$step eq "constraints" ? "${step}_${corner}_$mode" : "${step}_$corner"}]
+
+# Warnings that may stand, by number
+set allowed_warnings {
+  1212 "the platform's cell libraries put timing groups on a few output pins, which the reader skips"
+}
+
+# Ports compared between model and flat timing
+set port_groups {
+  smp   {smp_valid smp_start smp_data[*]}
+  phase {phase[*]}
+  dec   {dec_valid dec_bits[*] dec_first dec_last dec_tag[*]}
+}
+
+# Models and flat timing may differ by 5 ps at most. Both are timed by the
+# same engine on the same netlist and parasitics, so a sound model differs
+# only by the interpolation of its load tables (under 2 ps). The faults met
+# before were 13 ps and more (old port load, another corner's latency, the
+# clock port's driver), and 5 ps stays under the 8 ps hold uncertainty.
+set bound_ps 5.0
+
+# ===========================================================================
+# Port timing
+# ===========================================================================
+
+# Setup and hold count from the clock port's edge to the data port, as the
+# model's constraints do: data delay from the port, less the clock latency
+# to the register, plus its check. Clock-to-output counts from the launch
+# edge at time zero to the port. Each port is timed for a rising and a
+# falling transition on its own.
+proc port_timing {} {
+  set result {}
+  dict for {group patterns} $::port_groups {
+    foreach port [get_ports $patterns] {
+      set name [get_full_name $port]
+      foreach transition {rise fall} {
+        if {[get_property $port direction] eq "input"} {
+          foreach {quantity delay} {setup max hold min} {
+            set worst ""
+            foreach path [find_timing_paths -${transition}_from $port -path_delay $delay -group_path_count 20 -endpoint_path_count 2] {
+              if {![$path is_check]} {
+                continue
+              }
+              set points  [get_property $path points]
+              set data    [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+              set latency [sta::time_sta_ui [$path target_clk_delay]]
+              set check   [sta::time_sta_ui [$path margin]]
+              set value   [expr {$quantity eq "setup" ? $data - $latency + $check : $latency - $data + $check}]
+              if {$worst eq "" || $value > $worst} {
+                set worst $value
+              }
+            }
+            if {$worst eq ""} {
+              fail "$name $transition reaches no register in $delay timing"
+            }
+            dict set result $group $quantity "$name $transition" $worst
+          }
+        } else {
+          foreach {quantity delay} {late max early min} {
+            set paths [find_timing_paths -${transition}_to $port -path_delay $delay -group_path_count 20 -endpoint_path_count 2]
+            if {[llength $paths] == 0} {
+              fail "no register reaches $name $transition in $delay timing"
+            }
+            set values [lmap path $paths {get_property [lindex [get_property $path points] end] arrival}]
+            set worst  [tcl::mathfunc::[expr {$delay eq "max" ? "max" : "min"}] {*}$values]
+            dict set result $group $quantity "$name $transition" $worst
+          }
+        }
+      }
+    }
+  }
+  return $result
+}
+
+# ===========================================================================
+# Read and log
+# ===========================================================================
+
+file mkdir $views/logs
+set log $views/logs/check_$tag.log
+sta::redirect_file_begin $log
+
+if {[catch {
+  if {$step eq "model"} {
+    read_liberty $views/eq_slice_$corner.lib
+
+    # The model is placed in a wrapper with the netlist's ports, as the
+    # chip would place it
+    set netlist [open $views/eq_slice.v]
+    set declarations {}
+    while {[gets $netlist line] >= 0} {
+      if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?([A-Za-z_]\w*)\s*;} $line -> direction range port]} {
+        lappend declarations "  $direction $range$port;"
+        lappend connections ".$port\($port\)"
+      } elseif {[llength $declarations] > 0 && [regexp {^\s*(wire|endmodule)\b|^\s*\w+\s+\S+\s*\(} $line]} {
+        break
+      }
+    }
+    close $netlist
+    if {[llength $declarations] == 0} {
+      error "no port declarations in eq_slice.v"
+    }
+    set wrapper [open $views/logs/eq_slice_model.v w]
+    puts $wrapper "module eq_slice_model ([join [lmap connection $connections {regsub {^\.(\w+)\(.*$} $connection {\1}}] {, }]);"
+    puts $wrapper [join $declarations "\n"]
+    puts $wrapper "  eq_slice u_model ([join $connections {, }]);"
+    puts $wrapper "endmodule"
+    close $wrapper
+    read_verilog $views/logs/eq_slice_model.v
+    link_design eq_slice_model
+
+    # Clocks of the flat timing, and the port loads and derates of the
+    # constraints. The chip's derates reach the model's delays but not its
+    # setup and hold. The clocks must be propagated, because with ideal ones
+    # the timer takes the block's own clock latency out of every arc.
+    set flat [open $views/logs/check_flat_$corner.dict]
+    set flat_timing [read $flat]
+    close $flat
+    foreach {clock period} [dict get $flat_timing periods] {
+      create_clock -name $clock -period $period [get_ports $clock]
+    }
+    set_propagated_clock [all_clocks]
+    set sdc [open $views/eq_slice_func.sdc]
+    foreach line [split [read $sdc] "\n"] {
+      if {[regexp {^set_load -pin_load [0-9.]+ \[get_ports \{[^\}]+\}\]$} $line] ||
+          [regexp {^set_timing_derate -(early|late) [0-9.]+$} $line]} {
+        eval $line
+      }
+    }
+    close $sdc
+    set inputs  [get_ports [concat [dict get $port_groups smp] [dict get $port_groups phase]]]
+    set outputs [get_ports [dict get $port_groups dec]]
+    set_input_delay  0 -clock clk $inputs
+    set_output_delay 0 -clock clk $outputs
+  } else {
+    if {![info exists ::env(EQ_LIBS)] || [llength $::env(EQ_LIBS)] == 0} {
+      error "EQ_LIBS names no Liberty file"
+    }
+    foreach lib $::env(EQ_LIBS) {
+      read_liberty $lib
+    }
+    read_verilog $views/eq_slice.v
+    link_design eq_slice
+    read_spef $views/eq_slice_$corner.spef
+
+    if {$step eq "constraints"} {
+      read_sdc $views/eq_slice_$mode.sdc
+    } else {
+      # Flat reference, as in sign-off but without the port drivers, as
+      # the models were written
+      set ::SIGNOFF_MODE      func
+      set ::EQ_VIEW_NO_DRIVER 1
+      set ::clock_tree_built  1
+      read_sdc $::env(EQ_SDC)
+      set_propagated_clock [all_clocks]
+    }
+    report_parasitic_annotation -report_unannotated
+  }
+  if {$step ne "model"} {
+    report_worst_slack -max
+    report_worst_slack -min
+  }
+} message]} {
+  sta::redirect_file_end
+  fail "$tag: $message"
+}
+sta::redirect_file_end
+
+# ===========================================================================
+# Warnings and annotation
+# ===========================================================================
+
+set input [open $log]
+set lines [split [read $input] "\n"]
+close $input
+
+set unexpected {}
+set standing   [dict create]
+foreach line $lines {
+  if {[regexp {^(Warning|Error)\s*(\d*):?} $line -> kind number]} {
+    if {$kind eq "Warning" && [dict exists $allowed_warnings $number]} {
+      dict incr standing $number
+    } else {
+      lappend unexpected $line
+    }
+  }
+}
+dict for {number count} $standing {
+  puts "check_views: $tag: $count warnings $number stand: [dict get $allowed_warnings $number]"
+}
+if {[llength $unexpected] > 0} {
+  puts [join [lrange $unexpected 0 19] "\n"]
+  fail "$tag: [llength $unexpected] warnings or errors, log in $log"
+}
+
+# A driver without a load has no wire to extract, so only loaded nets count
+if {$step ne "model"} {
+  set counts  {}
+  set drivers {}
+  set kind    ""
+  foreach line $lines {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
+      dict set counts $kind $count
+    } elseif {$kind ne "" && [regexp {^ (\S+)$} $line -> name]} {
+      dict lappend drivers $kind $name
+    }
+  }
+  if {[dict size $counts] != 2} {
+    fail "$tag: no parasitic annotation report in $log"
+  }
+  set missing {}
+  set unloaded 0
+  dict for {kind names} $drivers {
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      set net [expr {[llength $pin] > 0 ? [$pin net] : [get_nets -quiet $name]}]
+      set loads 0
+      if {$net ne "NULL" && [llength $net] > 0} {
+        set loads [expr {[llength [get_pins -of_objects $net]] + [llength [get_ports -of_objects $net]] - 1}]
+      }
+      if {$kind eq "unannotated" && $loads == 0} {
+        incr unloaded
+      } else {
+        lappend missing $name
+      }
+    }
+  }
+  if {[llength $missing] > 0 || [llength [concat {*}[dict values $drivers]]] != [dict get $counts unannotated] + [dict get $counts {partially unannotated}]} {
+    fail "$tag: [llength $missing] loaded nets of eq_slice.v lack parasitics in eq_slice_$corner.spef: [lrange $missing 0 9], log in $log"
+  }
+  puts "check_views: $tag: every loaded net annotated, $unloaded drivers without a load stand without parasitics"
+}
+
+foreach line $lines {
+  if {[regexp {^worst slack} $line]} {
+    puts "check_views: $tag: $line"
+  }
+}
+
+if {$step eq "constraints"} {
+  puts "check_views: $tag: eq_slice_$mode.sdc and eq_slice_$corner.spef read on eq_slice.v, every net annotated, no warning"
+  exit 0
+}
+
+# ===========================================================================
+# Model against flat timing
+# ===========================================================================
+
+set timing [port_timing]
+
+if {$step eq "flat"} {
+  set periods {}
+  foreach clock [all_clocks] {
+    lappend periods [get_name $clock] [get_property $clock period]
+  }
+  set output [open $views/logs/check_flat_$corner.dict w]
+  puts $output [list periods $periods timing $timing]
+  close $output
+  puts "check_views: $tag: flat port timing in $views/logs/check_flat_$corner.dict"
+  exit 0
+}
+
+# The model has one clock-to-output arc, timed on the late paths, so at the
+# chip its early arrival is the late one under the early derate. That
+# difference is printed, and not bounded.
+set flat_timing [dict get $flat_timing timing]
+set failures {}
+puts ""
+puts [format "%-6s %-6s %-22s %9s %9s %9s   %s" corner group quantity "model ps" "flat ps" "diff ps" "largest port diff"]
+dict for {group quantities} $timing {
+  dict for {quantity ports} $quantities {
+    set model_worst ""
+    set flat_worst  ""
+    set largest     ""
+    dict for {port value} $ports {
+      if {![dict exists $flat_timing $group $quantity $port]} {
+        fail "$port has no flat $quantity timing"
+      }
+      set flat_value [dict get $flat_timing $group $quantity $port]
+      set pick [expr {$quantity eq "early" ? "min" : "max"}]
+      set model_worst [expr {$model_worst eq "" ? $value : [tcl::mathfunc::$pick $model_worst $value]}]
+      set flat_worst  [expr {$flat_worst eq "" ? $flat_value : [tcl::mathfunc::$pick $flat_worst $flat_value]}]
+      set diff [expr {$value - $flat_value}]
+      if {$largest eq "" || abs($diff) > abs([lindex $largest 1])} {
+        set largest [list $port $diff]
+      }
+      if {$quantity ne "early" && abs($diff) > $bound_ps} {
+        lappend failures [format "%s %s %s differs by %.1f ps" $corner $port $quantity $diff]
+      }
+    }
+    set label [dict get {setup setup hold hold late "clock-to-output late" early "clock-to-output early"} $quantity]
+    puts [format "%-6s %-6s %-22s %9.1f %9.1f %9.1f   %.1f (%s)%s" $corner $group $label \
+      $model_worst $flat_worst [expr {round(10 * ($model_worst - $flat_worst)) / 10.0}] \
+      [expr {round(10 * [lindex $largest 1]) / 10.0}] [lindex $largest 0] \
+      [expr {$quantity eq "early" ? ", not bounded" : ""}]]
+  }
+}
+puts ""
+
+if {[llength $failures] > 0} {
+  puts [join [lrange $failures 0 19] "\n"]
+  fail "$tag: [llength $failures] port timings of eq_slice_$corner.lib differ from flat timing by more than $bound_ps ps"
+}
+puts "check_views: $tag: eq_slice_$corner.lib agrees with flat timing within $bound_ps ps in setup, hold and clock-to-output at every compared port"
