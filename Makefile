@@ -31,16 +31,20 @@ cases-check:
 # Testbench on the RTL (own quick runs; sign-off runs the same bench)
 # ---------------------------------------------------------------------------
 
+# The own build adds the checks that look inside the design, which the
+# sign-off command's bench check does not allow
 $(BUILD)/bench/Veq_slice_tb: $(RTL) sim/*.sv tb/*.sv
 	mkdir -p $(BUILD)/bench
 	verilator --binary --timing -Wno-fatal -j 4 --top-module eq_slice_tb \
-	  --Mdir $(BUILD)/bench -o Veq_slice_tb \
+	  -DBENCH_INTERNAL_CHECKS --Mdir $(BUILD)/bench -o Veq_slice_tb \
 	  $(RTL) sim/*.sv tb/*.sv
 
 bench: $(BUILD)/bench/Veq_slice_tb
-	@for run in $(BENCH_RUNS); do \
+	@set -o pipefail; for run in $(BENCH_RUNS); do \
 	  echo "== $$run"; \
-	  $(BUILD)/bench/Veq_slice_tb $$(echo $$run | tr '@' ' ') +period_ns=1.25 | grep -E '^(FIGURE|BENCH)'; \
+	  $(BUILD)/bench/Veq_slice_tb $$(echo $$run | tr '@' ' ') +period_ns=1.25 > $(BUILD)/bench/run.log 2>&1; \
+	  grep -E '^(FIGURE|BENCH)' $(BUILD)/bench/run.log; \
+	  grep -q '^BENCH PASS' $(BUILD)/bench/run.log || { echo "bench: FAIL: $$run"; exit 1; }; \
 	done
 
 # ---------------------------------------------------------------------------
@@ -78,7 +82,7 @@ ci-flow: flow-gp
 	$(MAKE) early
 
 ci: model cases-check
-	$(MAKE) -j 2 signoff-ci ci-flow
+	$(MAKE) -j 3 signoff-ci ci-flow bench
 
 # Whole run from a clean checkout: flow to GDS, the ECO stage, the own
 # checks, the views and sign-off. The ECO variant holds the final layout,
@@ -98,18 +102,22 @@ feed-points-check:
 	EQ_DB=$(FLOW_FINAL) EQ_OUT=$(BUILD)/checks/feed.toml openroad -exit -no_init scripts/feed_points.tcl
 	diff $(FEED_POINTS) $(BUILD)/checks/feed.toml
 
-signoff: model cases-check
-	$(MAKE) flow-final
+# The proofs take about 40 minutes each on one thread, so they run beside
+# the flow, whose thread count is pinned.
+signoff: model cases-check bench
+	$(MAKE) -j 3 flow-final formal
 	$(MAKE) flow-eco
 	$(MAKE) floorplan-check FLOW_PLACED=$(FLOW_FINAL)
 	EQ_DB=$(FLOW_FINAL) EQ_SPEF=$(ECO_RESULTS)/6_final.spef EQ_LOOP_MET=1 openroad -exit -no_init scripts/report_loop.tcl
 	EQ_DB=$(FLOW_FINAL) EQ_SPEF=$(ECO_RESULTS)/6_final.spef openroad -exit -no_init scripts/report_clocks.tcl
+	EQ_DB=$(FLOW_FINAL) EQ_MODE=func openroad -exit -no_init scripts/report_exceptions.tcl
+	EQ_DB=$(FLOW_FINAL) EQ_MODE=shift openroad -exit -no_init scripts/report_exceptions.tcl
 	$(MAKE) scan-shift CHECKS_DB=$(FLOW_FINAL)
 	$(MAKE) xcheck
 	$(MAKE) feed-points-check
 	$(MAKE) views VIEWS_SOURCE=$(ECO_RESULTS)
+	$(MAKE) views-check
 	$(SIGNOFF) run $(CONFIG) -j 6 --out $(BUILD)/signoff/eq_slice
-	$(MAKE) -j 2 formal
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/cases $(BUILD)/signoff $(BUILD)/formal

@@ -107,19 +107,22 @@ on top of it, so the chip's own budget must leave that share to the block.
 =======
 
 The hand-off views are built by ``make views`` from the final database of the
-ECO stage, as shown in the following table.
+ECO stage, as shown in the following table, and ``make views-check`` reads
+each of them back with the tool that consumes it.
 
 =====================  ======================================================
 View                   Contents
 =====================  ======================================================
 eq_slice.gds           the routed layout, streamed with the platform's map
 eq_slice.lef           abstract with pins on M4, M5 and M9
-eq_slice_ss.lib        timing model at SS, 0.63 V, 100 C
-eq_slice_ff.lib        timing model at FF
+eq_slice_ss.lib        timing model at SS, 0.63 V, 100 C, func mode
+eq_slice_ff.lib        timing model at FF, func mode
 eq_slice.v             netlist without physical-only cells
-eq_slice.pg.v          netlist with supply pins and every instance
-eq_slice.spef          parasitics of the final layout
-eq_slice.sdc           the func constraints as read on the final layout
+eq_slice.pg.v          netlist with supply pins and every instance, for LVS
+eq_slice_ss.spef       parasitics of the final layout
+eq_slice_ff.spef       the same extraction, since ASAP7 has one set of rules
+eq_slice_func.sdc      the func constraints as read on the final layout
+eq_slice_shift.sdc     the shift constraints as read on the final layout
 =====================  ======================================================
 
 The abstract obstructs every layer over the block except M1 to M3 and the
@@ -127,5 +130,13 @@ implant layers over the northeast keep-out, which are left to the chip's
 monitor. Each timing model is written in a session with only its own corner
 loaded and from constraints without the port drivers, because the model
 writer would count a driver into every arc. The models cover the func mode
-only. Figures that rest on the SRAM views are estimates, because those views
-are typical only.
+only. Their setup and hold values include the block's 5% derates, which the
+model writer leaves out, while their delays do not, so the chip's own derates
+apply to those. The chip must time the models with propagated clocks, since
+with ideal clocks the block's clock latency is subtracted from every arc.
+Each output has one clock-to-output arc, taken from the late paths, so the
+early arrival at ``dec_*`` is later in the model than in the block, by 13 to
+18 ps at SS and 6 to 8 ps at FF on the database of run R10. The chip's hold
+checks on registers that capture ``dec_*`` must keep that margin. Figures
+that rest on the SRAM views are estimates, because those views are typical
+only.
