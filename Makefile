@@ -102,10 +102,10 @@ feed-points-check:
 	EQ_DB=$(FLOW_FINAL) EQ_OUT=$(BUILD)/checks/feed.toml openroad -exit -no_init scripts/feed_points.tcl
 	diff $(FEED_POINTS) $(BUILD)/checks/feed.toml
 
-# The proofs take about 40 minutes each on one thread, so they run beside
-# the flow, whose thread count is pinned.
-signoff: model cases-check bench
-	$(MAKE) -j 3 flow-final formal
+# The proofs take about 40 minutes each on one thread and the bench's build
+# about ten, so they run beside the flow, whose thread count is pinned.
+signoff: model cases-check
+	$(MAKE) -j 4 bench flow-final formal
 	$(MAKE) flow-eco
 	$(MAKE) floorplan-check FLOW_PLACED=$(FLOW_FINAL)
 	EQ_DB=$(FLOW_FINAL) EQ_SPEF=$(ECO_RESULTS)/6_final.spef EQ_LOOP_MET=1 openroad -exit -no_init scripts/report_loop.tcl
