@@ -69,7 +69,7 @@
       "+test=regs-coef-ahb_rules-busy_drain +hclk_offset_ns=2.9",
       "+test=corereset-core_reset",
       "+test=core_reset +hclk_offset_ns=2.777 +core_step_ns=1.13",
-      "+test=fabric_reset",
+      "+test=fabric_reset-reset_handshake +watchdog_us=2000",
       "+test=fabric_reset +traffic=sustained10g +hclk_offset_ns=1.291 +seed=7",
       "+test=test_mode +hclk_offset_ns=1.9",
       "+test=stress50-stress10 +hclk_offset_ns=0.77 +seed=3"

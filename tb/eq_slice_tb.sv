@@ -268,6 +268,8 @@ module eq_slice_tb;
     bit          compare;
     logic [31:0] expected;
     string       what;
+    realtime     taken;
+    realtime     answered;
   } ahb_op_t;
 
   ahb_op_t ops [$];
@@ -294,6 +296,8 @@ module eq_slice_tb;
     o.compare  = 1'b0;
     o.expected = '0;
     o.what     = "";
+    o.taken    = 0.0;
+    o.answered = 0.0;
     return o;
   endfunction
 
@@ -428,6 +432,9 @@ module eq_slice_tb;
       end else if (ap >= 0 && ahb_hready !== 1'b1) begin
         ahb_wait_cycles++;
       end
+      if (done_now) begin
+        ops[dp].answered = $realtime;
+      end
       if (ahb_wait_cycles > AHB_TIMEOUT) begin
         fail($sformatf("AHB %03h: no response in %0d hclk cycles, bus hung",
                        ops[dp >= 0 ? dp : ap].address, AHB_TIMEOUT));
@@ -481,6 +488,9 @@ module eq_slice_tb;
       if (ready_now) begin
         dp              = ap;
         ap              = -1;
+        if (dp >= 0) begin
+          ops[dp].taken = $realtime - hclk_period / 2.0;
+        end
         err_first       = 1'b0;
         ahb_wait_cycles = 0;
         if (dp >= 0 && ops[dp].write) begin
@@ -922,6 +932,83 @@ module eq_slice_tb;
   end
 
   // ===========================================================================
+  // Busy against the front-end and FFE stages
+  // ===========================================================================
+
+  // These names lie inside the design, so the check is built only on request
+  // and the bench stays portable to netlists.
+`ifdef BENCH_INTERNAL_CHECKS
+  localparam int    STAGES = 10;
+  localparam string STAGE_NAMES [STAGES] = '{
+    "fe_interp.read_valid", "fe_interp.operand_valid", "fe_interp.term_valid", "fe_interp.part_valid",
+    "fe_interp.fe_valid", "ffe.line_valid", "ffe.term_valid", "ffe.chunk_valid", "ffe.group_valid",
+    "ffe.ffe_valid"};
+
+  logic [STAGES-1:0] stage_valid_last = '0;
+  bit                core_running_last = 1'b0;
+
+  // busy is registered from the stage valid bits, so it follows a beat one
+  // clk cycle late. Exactly that cycle is allowed.
+  always @(negedge clk) begin
+    logic [STAGES-1:0] stage_valid;
+    bit                core_running;
+    string             stages;
+
+    stage_valid = {dut.u_ffe.ffe_valid, dut.u_ffe.group_valid, dut.u_ffe.chunk_valid, dut.u_ffe.term_valid,
+                   dut.u_ffe.line_valid, dut.u_fe_interp.fe_valid, dut.u_fe_interp.part_valid,
+                   dut.u_fe_interp.term_valid, dut.u_fe_interp.operand_valid, dut.u_fe_interp.read_valid};
+    core_running = dut.core_rst_n === 1'b1;
+    if (core_running && core_running_last && (|stage_valid_last) === 1'b1 && dut.u_core_regs.busy !== 1'b1) begin
+      stages = "";
+      for (int i = 0; i < STAGES; i++) begin
+        if (stage_valid_last[i] === 1'b1) begin
+          stages = {stages, stages.len() > 0 ? ", " : "", STAGE_NAMES[i]};
+        end
+      end
+      fail($sformatf("core busy is %b one clk cycle after a valid beat in %s", dut.u_core_regs.busy, stages));
+    end
+    stage_valid_last  = stage_valid;
+    core_running_last = core_running;
+  end
+
+  // Reset flag against its synchronized acknowledge
+  logic flag_last     = 1'b0;
+  logic flag_ack_last = 1'b0;
+
+  always @(negedge clk) begin
+    if (dut.u_core_regs.reset_flag === 1'b1 && flag_last === 1'b0 && flag_ack_last === 1'b1) begin
+      fail("core reset flag rose while the synchronized flag acknowledge read 1");
+    end
+    flag_last     = dut.u_core_regs.reset_flag;
+    flag_ack_last = dut.u_core_regs.flag_ack_sync;
+  end
+`endif
+
+  // ===========================================================================
+  // Clock ratio
+  // ===========================================================================
+
+  // The flag handshake relies on clk running at least three times as fast as
+  // hclk whenever a reset is asserted. Both resets are held from time 0.
+  bit ratio_failed = 1'b0;
+
+  function automatic void clock_ratio_check(string what);
+    if (!ratio_failed && 3.0 * clk_period > hclk_period) begin
+      ratio_failed = 1'b1;
+      fail($sformatf("%s with clk at %0.4f ns and hclk at %0.4f ns, a ratio of %0.2f, below 3",
+                     what, clk_period, hclk_period, hclk_period / clk_period));
+    end
+  endfunction
+
+  always @(negedge rst_n) begin
+    clock_ratio_check("rst_n asserted");
+  end
+
+  always @(negedge hresetn) begin
+    clock_ratio_check("hresetn asserted");
+  end
+
+  // ===========================================================================
   // Resets
   // ===========================================================================
 
@@ -995,9 +1082,12 @@ module eq_slice_tb;
     if (resp != OKAY) begin
       fail($sformatf("STATUS read in the first cycle after power-up: %s", resp_name(resp)));
     end
-    status_poll(32'h4, 32'h0, 200, last);
-    if (last[3] !== 1'b1) begin
-      fail($sformatf("STATUS %08h after power-up, core reset seen must read 1", last));
+
+    // The core may raise its flag only after the fabric side is out of reset,
+    // so bit 2 can still read 0 before the handshake has started.
+    status_poll(32'hC, 32'h8, 200, last);
+    if (last[3:2] !== 2'b10) begin
+      fail($sformatf("STATUS %08h after power-up, core reset seen must read 1 with bit 2 at 0", last));
     end
   endtask
 
@@ -1396,6 +1486,7 @@ module eq_slice_tb;
   // Access targets of the reset sweeps, each written then read
   localparam int TARGETS = 6;
   localparam bit WRITE_FIRST [2] = '{1'b1, 1'b0};
+  localparam int CUT_TARGETS [5] = '{0, 1, 3, 4, 5};
 
   function automatic logic [11:0] target_address(int target);
     case (target)
@@ -2091,6 +2182,64 @@ module eq_slice_tb;
     note($sformatf("interrupted writes: %0d points, %0d took effect", points, changed));
   endtask
 
+  // hresetn sampled low for one cycle at the end of a write's data phase,
+  // where the transfer must not start, or on the edge after its request
+  // rises, where the core may already have taken it. The written register
+  // holds its old or its new value, and no other register changes. The
+  // idle cycles before each write step through the five phases of hclk
+  // against clk.
+  task automatic fabric_write_cut();
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    int          resp;
+    int          points;
+    int          changed [2];
+    real         offset;
+    string       what;
+
+    points = 0;
+    foreach (changed[i]) changed[i] = 0;
+    foreach (CUT_TARGETS[t]) begin
+      for (int cycle = 0; cycle <= 1; cycle++) begin
+        for (int variant = 0; variant < 10; variant++) begin
+          offset    = (variant >= 5) ? 3.1 : 0.9;
+          address   = target_address(CUT_TARGETS[t]);
+          old_value = shadow_value(address);
+          new_value = (address == CTRL) ? old_value ^ 32'h0000_0006 : target_flip(CUT_TARGETS[t], old_value);
+          what      = $sformatf("one-cycle fabric reset %0.1f ns after edge %0d of write %03h = %08h from phase %0d",
+                                offset, cycle, address, new_value, variant % 5);
+          do begin
+            @(negedge hclk);
+          end while (int'(hclk_cycle % 5) != variant % 5);
+          fork
+            ahb_single(op_write(address, new_value), resp, rdata);
+            begin
+              @(negedge hclk);
+              fabric_reset_at(cycle, 1, offset);
+            end
+          join
+
+          reg_read(address, resp, rdata);
+          if (resp != OKAY) begin
+            fail($sformatf("%s: read in the first cycle after it: %s", what, resp_name(resp)));
+          end else if (rdata === (new_value & field_mask(address))) begin
+            shadow_write(address, new_value);
+            changed[cycle]++;
+          end else if (rdata !== old_value) begin
+            fail($sformatf("%s: %03h reads %08h, expected %08h or %08h", what, address, rdata, old_value,
+                           new_value & field_mask(address)));
+          end
+          check_all({what, ": "}, 32'h0);
+          points++;
+        end
+      end
+    end
+    note($sformatf("writes cut by a fabric reset: %0d points, %0d of %0d took effect with hresetn in the data phase, %0d of %0d after the request",
+                   points, changed[0], points / 2, changed[1], points / 2));
+  endtask
+
   // The acknowledge of an interrupted access must not answer the next one
   task automatic fabric_old_ack();
     int          length;
@@ -2149,6 +2298,7 @@ module eq_slice_tb;
     fabric_sweep();
     fabric_old_ack();
     fabric_write_target();
+    fabric_write_cut();
     if (!$value$plusargs("traffic=%s", traffic)) begin
       traffic = "workload";
     end
@@ -2160,6 +2310,627 @@ module eq_slice_tb;
                    background_ops, background_resets, background_errors));
     if (background_resets == 0) begin
       fail("no fabric reset was placed in the traffic");
+    end
+  endtask
+
+  // ===========================================================================
+  // Directed run: core reset handshake across fabric resets
+  // ===========================================================================
+
+  // Set by a core reset and cleared by a fabric reset asserted after it. While
+  // set, STATUS bit 3 must read 1 once the handshake has completed.
+  bit sticky_due = 1'b0;
+
+  always @(negedge rst_n) begin
+    if (test_mode !== 1'b1) begin
+      sticky_due = 1'b1;
+    end
+  end
+
+  always @(negedge hresetn) begin
+    sticky_due = 1'b0;
+  end
+
+  localparam logic [11:0] HANDSHAKE_COEF      = FE_COEF + 12'h010;
+  localparam logic [11:0] HANDSHAKE_TAPS      = FFE_TAPS + 12'h008;
+  localparam logic [11:0] HANDSHAKE_COEF_READ = FE_COEF + 12'h018;
+  localparam logic [11:0] HANDSHAKE_TAPS_READ = FFE_TAPS + 12'h00C;
+  localparam logic [31:0] HANDSHAKE_SHIFT     = 32'h0000_0C05;
+
+  localparam real HANDSHAKE_WIDTHS [6] = '{1.0, 2.2, 0.6, 3.6, 1.6, 2.8};
+
+  // Cut accesses 0 to 2 are reads, 3 to 5 writes
+  function automatic logic [11:0] handshake_address(int kind);
+    case (kind % 3)
+      0:       return BM_SHIFT;
+      1:       return HANDSHAKE_COEF;
+      default: return HANDSHAKE_TAPS;
+    endcase
+  endfunction
+
+  // Words that a core reset keeps, each unlike any value of a cut access
+  function automatic logic [11:0] handshake_read_address(int pick);
+    case (pick % 3)
+      0:       return OPENED;
+      1:       return HANDSHAKE_COEF_READ;
+      default: return HANDSHAKE_TAPS_READ;
+    endcase
+  endfunction
+
+  // The flag of a first core reset shows in STATUS from edge A, where the
+  // fabric side also raises its acknowledge. hresetn is sampled low from edge
+  // A + ack_cycle for length cycles, and a second core pulse starts delay ns
+  // after the falling edge that follows A. The access goes out issue cycles
+  // after hresetn rises. With gap >= 0 a one-cycle fabric reset falls on edge
+  // gap of the access, counted from its address phase, and the read of
+  // another word goes out in the first cycle after it. Otherwise the read
+  // follows the access back to back.
+  task automatic handshake_point(int kind, int ack_cycle, int length, real delay, int issue, int gap,
+                                 int index, inout int drops, inout int errors);
+    bit          write;
+    real         width;
+    logic [11:0] address;
+    logic [11:0] second;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    logic [31:0] read_data;
+    logic [31:0] last;
+    int          resp;
+    int          read_resp;
+    string       what;
+    string       extra;
+
+    write   = kind >= 3;
+    width   = HANDSHAKE_WIDTHS[index % 6];
+    address = handshake_address(kind);
+    second  = handshake_read_address(index);
+    what    = $sformatf("%s %03h %0d cycles after hresetn at flag edge +%0d for %0d, core pulse of %0.1f ns at %0.2f ns",
+                        access_name(write), address, issue, ack_cycle, length, width, delay);
+    if (gap >= 0) begin
+      what = {what, $sformatf(", hresetn at edge %0d of it", gap)};
+    end
+    what = {what, $sformatf(", then read %03h", second)};
+
+    // registers away from their reset values
+    ops.delete();
+    ops.push_back(op_store(BM_SHIFT, 32'h0000_0A03));
+    ops.push_back(op_store(PAYLOAD, 32'h0000_0D0B));
+    ahb_checked({what, ": "});
+    old_value = shadow_value(address);
+    new_value = address == BM_SHIFT ? HANDSHAKE_SHIFT : ~old_value & field_mask(address);
+
+    // start on each of the five phases of hclk against clk in turn
+    do begin
+      @(negedge hclk);
+    end while (int'(hclk_cycle % 5) != index % 5);
+
+    // first core reset, until STATUS shows it
+    #(0.7 + 0.45 * real'(index % 4));
+    core_pulse(width);
+    status_poll(32'h4, 32'h4, 100, last);
+    if (last[2] !== 1'b1) begin
+      fail($sformatf("%s: STATUS never showed the first core reset (%08h)", what, last));
+      return;
+    end
+
+    fork
+      begin
+        fabric_reset_at(ack_cycle - 2, length, 0.9);
+        repeat (issue) @(negedge hclk);
+        if (gap < 0) begin
+          ops.delete();
+          ops.push_back(write ? op_write(address, new_value) : op_read(address));
+          ops.push_back(op_read(second));
+          ahb_execute();
+          resp      = ops[0].resp;
+          rdata     = ops[0].rdata;
+          read_resp = ops[1].resp;
+          read_data = ops[1].rdata;
+        end else begin
+          fork
+            ahb_single(write ? op_write(address, new_value) : op_read(address), resp, rdata);
+            begin
+              @(negedge hclk);
+              fabric_reset_at(gap - 2, 1, (gap % 2 != 0) ? 3.1 : 0.9);
+            end
+          join
+          ahb_single(op_read(second), read_resp, read_data);
+        end
+      end
+      begin
+        #(delay);
+        core_pulse(width);
+      end
+    join
+    shadow_core_reset();
+    if (verbose) begin
+      note($sformatf("%s: %s, read %s %08h", what, resp_name(resp), resp_name(read_resp), read_data));
+    end
+
+    // cut access, and the read after it
+    if (resp == ERROR) begin
+      drops++;
+    end else if (resp == OKAY) begin
+      if (!write && rdata !== old_value && !(address == BM_SHIFT && rdata === BM_SHIFT_RESET)) begin
+        fail($sformatf("%s: OKAY with %08h, expected %08h", what, rdata, old_value));
+      end
+    end else if (gap < 0) begin
+      fail($sformatf("%s: no response", what));
+    end
+    if (read_resp == ERROR) begin
+      errors++;
+    end else if (read_resp != OKAY) begin
+      fail($sformatf("%s: no response to the read", what));
+    end else if (read_data !== shadow_value(second)) begin
+      extra = "";
+      if (read_data === old_value || read_data === new_value || read_data === BM_SHIFT_RESET) begin
+        extra = ", the data of the cut access";
+      end
+      fail($sformatf("%s: read OKAY with %08h, expected %08h%s", what, read_data,
+                     shadow_value(second), extra));
+    end
+
+    // both handshakes settle
+    repeat (12) @(negedge hclk);
+    if (sticky_due) begin
+      status_poll(32'hC, 32'h8, 300, last);
+      if (last[3:2] !== 2'b10) begin
+        fail($sformatf("%s: STATUS %08h, the second core reset must show as seen with bit 2 at 0",
+                       what, last));
+      end
+    end else begin
+      status_poll(32'h4, 32'h0, 300, last);
+    end
+
+    // A register write answered ERROR has no effect after the reset. A memory
+    // write may or may not have been done.
+    if (write) begin
+      reg_read(address, read_resp, read_data);
+      if (read_resp == OKAY && read_data === new_value) begin
+        if (address == BM_SHIFT && resp == ERROR) begin
+          fail($sformatf("%s: ERROR, but BM_SHIFT holds the written %08h", what, read_data));
+        end
+        shadow_write(address, new_value);
+      end
+    end
+
+    // nothing else changed
+    ops.delete();
+    ops.push_back(op_check(CTRL, shadow_ctrl));
+    ops.push_back(op_check(BM_SHIFT, shadow_bm_shift));
+    ops.push_back(op_check(PAYLOAD, shadow_payload));
+    ops.push_back(op_check(LEVELS + 12'h014, shadow_levels[5]));
+    ops.push_back(op_check(OPENED, 32'h0));
+    ops.push_back(op_check(HANDSHAKE_COEF, shadow_value(HANDSHAKE_COEF)));
+    ops.push_back(op_check(HANDSHAKE_TAPS, shadow_value(HANDSHAKE_TAPS)));
+    ops.push_back(op_check(HANDSHAKE_COEF_READ, shadow_value(HANDSHAKE_COEF_READ)));
+    ops.push_back(op_check(HANDSHAKE_TAPS_READ, shadow_value(HANDSHAKE_TAPS_READ)));
+    ops.push_back(op_store(STATUS, 32'h8));
+    ahb_checked({what, ": "});
+  endtask
+
+  // A one-cycle fabric reset on the first edge after the flag shows is where a
+  // cleared acknowledge could rise again for the old flag, so the second
+  // pulse is swept there in 0.5 ns steps. Later and longer resets use 2 ns.
+  task automatic handshake_fabric_sweep();
+    int  points;
+    int  drops;
+    int  errors;
+    int  ack_cycle;
+    int  length;
+    real step;
+
+    points = 0;
+    drops  = 0;
+    errors = 0;
+    for (int shape = 0; shape < 4; shape++) begin
+      ack_cycle = 1 + shape / 2;
+      length    = 1 + shape % 2;
+      step      = (shape == 0) ? 0.5 : 2.0;
+      for (int kind = 0; kind < 6; kind++) begin
+        for (int issue = 0; issue < 3; issue++) begin
+          for (real delay = 0.5 * real'(shape); delay < 8.0; delay += step) begin
+            handshake_point(kind, ack_cycle, length, delay, issue, -1, points, drops, errors);
+            points++;
+            handshake_point(kind, ack_cycle, length, delay, issue, (points / 2) % 6, points, drops, errors);
+            points++;
+          end
+        end
+      end
+    end
+    note($sformatf("reset handshake: %0d points, %0d cut accesses and %0d reads after them answered ERROR",
+                   points, drops, errors));
+  endtask
+
+  // ===========================================================================
+  // Directed run: second core reset close to the first handshake
+  // ===========================================================================
+
+  localparam int PAIR_WRITES = 6;
+
+  function automatic logic [11:0] pair_register(int pick);
+    case (pick)
+      0:       return BM_SHIFT;
+      1:       return LEVELS + 12'h014;
+      2:       return PAYLOAD;
+      3:       return LEVELS;
+      4:       return CTRL;
+      default: return LEVELS + 12'h01C;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] pair_value(int pick);
+    case (pick)
+      0:       return 32'h0000_0C05;
+      1:       return 32'h5A5A_C3C3;
+      2:       return 32'h0000_0E0A;
+      3:       return 32'h1357_9BDF;
+      4:       return 32'h0000_0006;
+      default: return 32'h2468_ACE0;
+    endcase
+  endfunction
+
+  function automatic logic [11:0] pair_read(int pick);
+    case (pick % 4)
+      0:       return HANDSHAKE_COEF_READ;
+      1:       return HANDSHAKE_TAPS_READ;
+      2:       return HANDSHAKE_COEF;
+      default: return HANDSHAKE_TAPS;
+    endcase
+  endfunction
+
+  // Third rising clk edge after time t, where the core takes an acknowledge
+  // that rose at t
+  function automatic real third_clk_edge(real t);
+    return ($floor(t / clk_period - 0.5) + 3.5) * clk_period;
+  endfunction
+
+  // A first 1 ns core pulse, then a second one of the given width placed
+  // delay ns after the fabric side raises its acknowledge, or after the core
+  // has taken it. The acknowledge edge is the one whose STATUS read first
+  // shows bit 2. From that edge the bus runs writes of six registers, reads
+  // of memory words and STATUS clears back to back.
+  task automatic pair_point(real width, real delay, bit after_done, int index, inout int drops,
+                            inout int late);
+    realtime     ack_edge;
+    realtime     second;
+    logic [31:0] last;
+    logic [31:0] rdata;
+    logic [31:0] reset_value;
+    int          resp;
+    int          write_resp [PAIR_WRITES];
+    bit          reported;
+    string       what;
+
+    what = $sformatf("core pulses of 1.0 and %0.1f ns, the second %0.2f ns after the %s", width, delay,
+                     after_done ? "first handshake completes" : "flag acknowledge rises");
+
+    do begin
+      @(negedge hclk);
+    end while (int'(hclk_cycle % 5) != index % 5);
+    #(0.7 + 0.45 * real'(index % 4));
+    core_pulse(1.0);
+    status_poll(32'h4, 32'h4, 100, last);
+    if (last[2] !== 1'b1) begin
+      fail($sformatf("%s: STATUS never showed the first core reset (%08h)", what, last));
+      return;
+    end
+    ack_edge = $realtime - hclk_period / 2.0;
+    second   = (after_done ? third_clk_edge(ack_edge) : ack_edge) + delay;
+
+    ops.delete();
+    for (int i = 0; i < PAIR_WRITES; i++) begin
+      ops.push_back(op_write(pair_register(i), pair_value(i)));
+      ops.push_back(op_read(pair_read(2 * i)));
+      ops.push_back(op_read(pair_read(2 * i + 1)));
+      ops.push_back(op_write(STATUS, 32'h8));
+      ops.push_back(op_read(STATUS));
+    end
+    fork
+      ahb_execute();
+      begin
+        #(second - $realtime);
+        core_pulse(width);
+      end
+    join
+
+    // Once the second pulse has fallen, an access taken after it may get
+    // OKAY only after an ERROR or a STATUS read has shown that reset
+    reported = 1'b0;
+    foreach (ops[i]) begin
+      if (ops[i].resp != OKAY && ops[i].resp != ERROR) begin
+        fail($sformatf("%s: %s %03h ended without a response", what, access_name(ops[i].write),
+                       ops[i].address));
+      end else if (ops[i].address == STATUS) begin
+        if (ops[i].resp != OKAY) begin
+          fail($sformatf("%s: %s of STATUS got ERROR", what, access_name(ops[i].write)));
+        end else if (!ops[i].write && ops[i].answered > second && ops[i].rdata[3:2] != 2'b00) begin
+          reported = 1'b1;
+        end
+      end else if (ops[i].resp == ERROR) begin
+        reported = reported | (ops[i].answered > second);
+      end else begin
+        if (ops[i].taken > second && !reported) begin
+          fail($sformatf("%s: %s %03h taken %0.2f ns after the second pulse got OKAY before STATUS or an ERROR showed that reset",
+                         what, access_name(ops[i].write), ops[i].address, ops[i].taken - second));
+        end
+        if (ops[i].taken > second) begin
+          late++;
+        end
+        if (!ops[i].write && ops[i].rdata !== shadow_value(ops[i].address)) begin
+          fail($sformatf("%s: read %03h OKAY with %08h, expected %08h", what, ops[i].address,
+                         ops[i].rdata, shadow_value(ops[i].address)));
+        end
+      end
+    end
+    for (int i = 0; i < PAIR_WRITES; i++) begin
+      write_resp[i] = ops[5 * i].resp;
+    end
+
+    // An ERROR write leaves its register at the reset value. An OKAY write
+    // landed before the second reset cleared it, or after.
+    repeat (12) @(negedge hclk);
+    status_poll(32'h4, 32'h0, 300, last);
+    shadow_core_reset();
+    for (int i = 0; i < PAIR_WRITES; i++) begin
+      reset_value = shadow_value(pair_register(i));
+      reg_read(pair_register(i), resp, rdata);
+      if (resp != OKAY) begin
+        fail($sformatf("%s: read back of %03h: %s", what, pair_register(i), resp_name(resp)));
+      end else if (write_resp[i] == ERROR && rdata !== reset_value) begin
+        fail($sformatf("%s: write %03h = %08h got ERROR, but the register reads %08h, expected %08h",
+                       what, pair_register(i), pair_value(i), rdata, reset_value));
+      end else if (rdata !== reset_value && rdata !== pair_value(i)) begin
+        fail($sformatf("%s: %03h reads %08h, expected %08h or %08h", what, pair_register(i), rdata,
+                       reset_value, pair_value(i)));
+      end else if (rdata === pair_value(i)) begin
+        shadow_write(pair_register(i), rdata);
+      end
+      if (write_resp[i] == ERROR) begin
+        drops++;
+      end
+    end
+    reg_write(STATUS, 32'h8);
+  endtask
+
+  // Second pulse of 1 ns from 2 to 40 ns after the core has taken the
+  // acknowledge, then pulses of 3 ns while the acknowledge is high
+  task automatic handshake_pairs();
+    int points;
+    int drops;
+    int late;
+
+    points = 0;
+    drops  = 0;
+    late   = 0;
+    for (int phase = 0; phase < 5; phase++) begin
+      for (real delay = 2.0; delay <= 40.0; delay += 0.25) begin
+        pair_point(1.0, delay, 1'b1, 5 * int'(delay * 4.0) + phase, drops, late);
+        points++;
+      end
+    end
+    for (real delay = 2.25; delay <= 14.0; delay += 0.25) begin
+      pair_point(3.0, delay, 1'b0, points, drops, late);
+      points++;
+    end
+    note($sformatf("two core pulses: %0d points, %0d writes answered ERROR, %0d OKAY accesses after the second",
+                   points, drops, late));
+  endtask
+
+  // ===========================================================================
+  // Directed run: core reset across a read's acknowledge
+  // ===========================================================================
+
+  // A clean read from the same phase gives the response edge. The core's
+  // acknowledge rose two to three hclk cycles before it, so the pulse is swept
+  // from 2 ns before the earliest rise to 8 ns after the latest.
+  task automatic read_cut_sweep(logic [11:0] address, logic [31:0] value, int phase, inout int points,
+                                inout int okay_count, inout int error_count);
+    realtime     start;
+    real         answer;
+    logic [31:0] rdata;
+    int          resp;
+    string       what;
+
+    if (address < FE_COEF) begin
+      reg_write(address, value);
+    end
+    do begin
+      @(negedge hclk);
+    end while (int'(hclk_cycle % 5) != phase);
+    start = $realtime;
+    reg_read(address, resp, rdata);
+    answer = $realtime - start - hclk_period / 2.0;
+    if (resp != OKAY || rdata !== value) begin
+      fail($sformatf("clean read of %03h: %s %08h, expected OKAY %08h", address, resp_name(resp),
+                     rdata, value));
+      return;
+    end
+
+    for (real offset = answer - 3.0 * hclk_period - 2.0; offset <= answer - 2.0 * hclk_period + 8.0;
+         offset += 0.25) begin
+      what = $sformatf("1 ns core pulse %0.2f ns before the response edge of read %03h", answer - offset,
+                       address);
+      if (address < FE_COEF && shadow_value(address) !== value) begin
+        reg_write(address, value);
+      end
+      do begin
+        @(negedge hclk);
+      end while (int'(hclk_cycle % 5) != phase);
+      fork
+        ahb_single(op_read(address), resp, rdata);
+        begin
+          #(offset);
+          core_pulse(1.0);
+        end
+      join
+      if (resp == OKAY) begin
+        okay_count++;
+        if (rdata !== value) begin
+          fail($sformatf("%s: OKAY with %08h, expected %08h", what, rdata, value));
+        end
+      end else if (resp == ERROR) begin
+        error_count++;
+      end else begin
+        fail($sformatf("%s: no response", what));
+      end
+      after_core_reset(what);
+      shadow_core_reset();
+      reg_write(STATUS, 32'h8);
+      points++;
+    end
+  endtask
+
+  task automatic handshake_read_cut();
+    int points;
+    int okay_count;
+    int error_count;
+
+    points      = 0;
+    okay_count  = 0;
+    error_count = 0;
+    read_cut_sweep(BM_SHIFT, 32'h0000_0A03, 0, points, okay_count, error_count);
+    read_cut_sweep(LEVELS + 12'h014, 32'h5A5A_C3C3, 2, points, okay_count, error_count);
+    read_cut_sweep(HANDSHAKE_COEF_READ, shadow_value(HANDSHAKE_COEF_READ), 4, points, okay_count,
+                   error_count);
+    note($sformatf("core pulse across a read: %0d points, %0d OKAY, %0d ERROR", points, okay_count,
+                   error_count));
+  endtask
+
+  // ===========================================================================
+  // Directed run: fabric reset across the flag acknowledge
+  // ===========================================================================
+
+  // hresetn is sampled low for two cycles from edge A + shift, where A raises
+  // the flag acknowledge. The core takes it within a cycle of A, so from
+  // shift -1 to 2 the handshake completes within two cycles of that edge and
+  // either outcome is correct. Earlier the core reset must be reported
+  // again, later it must not.
+  task automatic window_point(int phase, real pulse_at, int ack_cycles, int shift, output bit reported);
+    logic [31:0] last;
+    int          resp;
+    bit          refused;
+    string       what;
+
+    what = $sformatf("two-cycle fabric reset from flag acknowledge edge %s%0d, core pulse %0.2f ns after phase %0d",
+                     shift < 0 ? "" : "+", shift, pulse_at, phase);
+    do begin
+      @(negedge hclk);
+    end while (int'(hclk_cycle % 5) != phase);
+    fork
+      begin
+        #(pulse_at);
+        core_pulse(1.0);
+      end
+      fabric_reset_at(ack_cycles + shift - 2, 2, 0.9);
+    join
+
+    // first cycle after release onwards
+    ops.delete();
+    for (int i = 0; i < 6; i++) begin
+      ops.push_back(op_read(pair_read(i)));
+      ops.push_back(op_read(STATUS));
+    end
+    ahb_execute();
+    refused = 1'b0;
+    foreach (ops[i]) begin
+      if (ops[i].resp == ERROR && ops[i].address != STATUS) begin
+        refused = 1'b1;
+      end else if (ops[i].resp != OKAY) begin
+        fail($sformatf("%s: read %03h: %s", what, ops[i].address, resp_name(ops[i].resp)));
+      end else if (ops[i].address != STATUS && ops[i].rdata !== shadow_value(ops[i].address)) begin
+        fail($sformatf("%s: read %03h OKAY with %08h, expected %08h", what, ops[i].address, ops[i].rdata,
+                       shadow_value(ops[i].address)));
+      end
+    end
+    status_poll(32'h4, 32'h0, 300, last);
+    repeat (8) @(negedge hclk);
+    reg_read(STATUS, resp, last);
+    reported = last[3];
+    if (shift <= -2 && !reported) begin
+      fail($sformatf("%s: STATUS %08h, the core reset must be reported again", what, last));
+    end else if (shift >= 3 && (reported || refused)) begin
+      fail($sformatf("%s: STATUS %08h and %s, the core reset must not be reported again", what, last,
+                     refused ? "an access got ERROR" : "no access got ERROR"));
+    end else if (refused && !reported) begin
+      fail($sformatf("%s: an access got ERROR, but STATUS %08h shows no core reset", what, last));
+    end
+    shadow_core_reset();
+    reg_write(STATUS, 32'h8);
+  endtask
+
+  task automatic handshake_window();
+    logic [31:0] last;
+    longint      start;
+    int          ack_cycles;
+    bit          reported;
+    int          reported_count [7];
+    real         pulse_at;
+    string       counts;
+
+    foreach (reported_count[i]) reported_count[i] = 0;
+    for (int phase = 0; phase < 5; phase++) begin
+      for (int place = 0; place < 2; place++) begin
+        pulse_at = 0.7 + 1.6 * real'(place);
+
+        // acknowledge edge of an undisturbed handshake from this phase
+        do begin
+          @(negedge hclk);
+        end while (int'(hclk_cycle % 5) != phase);
+        start = hclk_cycle;
+        #(pulse_at);
+        core_pulse(1.0);
+        status_poll(32'h4, 32'h4, 100, last);
+        ack_cycles = int'(hclk_cycle - start);
+        status_poll(32'h4, 32'h0, 300, last);
+        shadow_core_reset();
+        reg_write(STATUS, 32'h8);
+
+        if (ack_cycles < 3) begin
+          fail($sformatf("flag acknowledge %0d hclk cycles after a core pulse, too early to place a fabric reset before it",
+                         ack_cycles));
+          continue;
+        end
+        for (int shift = -2; shift <= 4; shift++) begin
+          window_point(phase, pulse_at, ack_cycles, shift, reported);
+          reported_count[shift + 2] += int'(reported);
+        end
+      end
+    end
+    counts = "";
+    foreach (reported_count[i]) begin
+      counts = {counts, $sformatf(" %0d:%0d", i - 2, reported_count[i])};
+    end
+    note($sformatf("fabric reset across the flag acknowledge, reported again of 10 by edge:%s", counts));
+  endtask
+
+  // Memory words of distinct known values for the handshake points
+  task automatic handshake_setup();
+    power_up();
+    reg_write(STATUS, 32'h8);
+    ops.delete();
+    ops.push_back(op_store(HANDSHAKE_COEF, 32'h3C5A_0F96));
+    ops.push_back(op_store(HANDSHAKE_TAPS, 32'h000A_5C3E));
+    ops.push_back(op_store(HANDSHAKE_COEF_READ, 32'h6A21_D4E3));
+    ops.push_back(op_store(HANDSHAKE_TAPS_READ, 32'h0015_2B71));
+    ahb_checked("reset handshake setup: ");
+  endtask
+
+  task automatic test_reset_handshake(string part);
+    note($sformatf("core reset handshake: %s", part));
+    handshake_setup();
+    if (part == "reset_handshake" || part == "handshake_fabric") begin
+      handshake_fabric_sweep();
+    end
+    if (part == "reset_handshake" || part == "handshake_pairs") begin
+      handshake_pairs();
+    end
+    if (part == "reset_handshake" || part == "handshake_read_cut") begin
+      handshake_read_cut();
+    end
+    if (part == "reset_handshake" || part == "handshake_window") begin
+      handshake_window();
     end
   endtask
 
@@ -2383,6 +3154,7 @@ module eq_slice_tb;
       tests = "";
     end
     note($sformatf("clk %0.4f ns, hclk %0.4f ns from %0.4f ns", clk_period, hclk_period, hclk_offset));
+    clock_ratio_check("resets held from power-up");
 
     // items separated by '-' or ','
     item = "";
@@ -2408,6 +3180,15 @@ module eq_slice_tb;
         test_test_mode();
       end else if (items[i] == "busy_drain") begin
         test_busy_drain();
+      end else if (items[i] == "reset_handshake" || items[i] == "handshake_fabric"
+                   || items[i] == "handshake_pairs" || items[i] == "handshake_read_cut"
+                   || items[i] == "handshake_window") begin
+        test_reset_handshake(items[i]);
+      end else if (items[i] == "fabric_write_cut") begin
+        note("fabric reset in a write's data phase and after its request");
+        power_up();
+        fill_registers();
+        fabric_write_cut();
       end else begin
         run_case(items[i]);
       end
