@@ -196,7 +196,7 @@ set_false_path -hold -from $fabric_launch -to [get_clocks clk]
 set core_launch [get_cells {
   u_core_regs/xfer_ack*
   u_core_regs/reset_flag*
-  u_core_regs/pending*
+  u_core_regs/core_pending*
   u_core_regs/busy*
   u_core_regs/xfer_rdata*
   u_core_regs/xfer_error*

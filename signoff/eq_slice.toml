@@ -76,7 +76,7 @@ input_ns  = [0.0, 2.0]
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb_slave.reset_flag_ack", "u_ahb_slave.flag_armed", "u_ahb_slave.xfer_req",
-          "u_core_regs.busy", "u_core_regs.pending", "u_core_regs.reset_flag",
+          "u_core_regs.busy", "u_core_regs.core_pending", "u_core_regs.reset_flag",
           "u_core_regs.xfer_ack", "u_ffe.taps_loaded"]
 reason = "handshake request and acknowledge, core reset flag, its acknowledge and armed bit, core pending bit, STATUS busy and taps"
 
