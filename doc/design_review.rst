@@ -176,7 +176,9 @@ table.
        acknowledge rises only while armed, and the core holds its flag low
        while armed reads 0, so the handshake restarts after a fabric reset.
        The core's pending bit is read on the fabric side.
-     - ``reset_handshake`` (fails on the frozen RTL); ``formal-tap-write``.
+     - ``reset_handshake``, whose sweep of this sequence fails on the frozen
+       RTL (a BM_SHIFT write answered ERROR took effect);
+       ``formal-tap-write``.
    * - R3-1
      - Review of the F-1 fix. After a one-cycle ``hresetn`` the fabric side
        arms on a flag sample taken before the core lowered its flag, so one
@@ -187,8 +189,9 @@ table.
      - The fabric side arms only from the fourth ``hclk`` edge after
        ``hresetn`` rises, and ``clk`` must run at least three times as fast
        as ``hclk``.
-     - ``reset_handshake`` (one-cycle fabric reset at the flag's rise, second
-       core pulse 16 to 24 ns after the first).
+     - ``formal-tap-write``, which allows any clock ratio of 3 or more;
+       ``reset_handshake`` (one-cycle fabric reset at the flag's rise, second
+       core pulse).
    * - R3-2
      - The rules of the flag and the pending bit could be read so that the
        flag rises in reset while the old acknowledge is high, or pending
@@ -196,30 +199,37 @@ table.
        reading lets the core execute a dropped request.
      - high
      - The rules are given as a table in priority order.
-     - ``reset_handshake`` (two 1 ns core pulses, the second 8 to 20 ns after
-       the first handshake).
+     - ``handshake_pairs`` (two 1 ns core pulses, the second 2 to 40 ns after
+       the first handshake); the flag assertion of R4-1. The frozen RTL
+       passes these sequences.
    * - R3-3
      - The core's synchronizers of the request, the acknowledge and armed
        were cleared by the core reset, so they read 0 in reset and the core
        completed on the previous acknowledge.
      - medium
      - The synchronizers of both sides have no reset.
-     - ``reset_handshake`` (3 ns core pulse while the acknowledge is high).
+     - ``handshake_pairs`` (3 ns core pulses after the acknowledge). A reset
+       synchronizer does not show at the ports, because the pending bit
+       holds the fabric's request off, so the RTL's synchronizers without
+       reset are the cover.
    * - R3-4
      - The core reset cleared the held read data and error bit, so a read cut
        by a core reset could get OKAY with data 0.
      - medium
      - The held response has no reset.
-     - ``reset_handshake`` (1 ns core pulse swept across a read's
-       acknowledge).
+     - ``handshake_read_cut`` (1 ns core pulse swept across a read's
+       acknowledge), seen failing on an RTL copy that clears the read
+       data.
    * - R3-5
      - ``hresetn`` cleared the held address and write data of a request that
        stays high, so the core could execute it with address 0.
      - medium
      - The held words are loaded only at a transfer's start and have no
        reset.
-     - ``fabric_reset`` (one-cycle fabric reset after a write's request
-       rises, every register read back).
+     - ``fabric_write_cut`` (one-cycle fabric reset after a write's request
+       rises, every register read back). A cleared address does not show
+       in zero-delay simulation, so the RTL's held words without reset are
+       the cover.
    * - R3-6
      - The request flop has no reset, so at power-up its unknown value can
        lock the flag and acknowledge loop in a four-state simulation.
@@ -234,7 +244,7 @@ table.
        before the fabric reset.
      - low
      - The interface states which core resets are handshaked again.
-     - ``reset_handshake`` (fabric reset swept across the acknowledge).
+     - ``handshake_window`` (fabric reset swept across the acknowledge).
    * - R4-1
      - Second review. The flag rule "1 in core reset" could still be read as
        unconditional, which brings back the executed dropped read.
@@ -242,8 +252,10 @@ table.
      - The rule reads "1 when the acknowledge reads 0 and the core is in
        reset or pending". A bench assertion checks that the flag never
        rises while the acknowledge reads 1.
-     - ``reset_handshake`` (two 1 ns pulses 2 to 40 ns apart with
-       back-to-back reads); the flag assertion in every run.
+     - The flag assertion of the own bench (``make bench``), seen failing
+       on an RTL copy with the unconditional reading. ``handshake_pairs``
+       passes on that copy, because the pending bit holds the fabric's
+       request off.
    * - R4-2
      - The start of a transfer was not stated as gated by ``hresetn``, so a
        write whose data phase meets a fabric reset could start with unknown
@@ -251,21 +263,22 @@ table.
      - medium
      - The start is gated by ``hresetn``, as the RTL does, and the interface
        says that such an access has no effect.
-     - ``fabric_reset`` (CTRL write with a one-cycle fabric reset in its data
-       phase).
+     - ``fabric_write_cut`` (writes, CTRL among them, with a one-cycle fabric
+       reset in the data phase: none took effect).
    * - R4-3
      - The line of interface 8.3 between reported and not reported core
        resets is blurred by the synchronizers by about two ``hclk`` cycles.
      - low
      - The interface gives the window in which either outcome is correct.
-     - ``reset_handshake``.
+     - ``handshake_window``.
    * - R4-4
      - The fourth-edge rule needs ``clk`` at least three times ``hclk``, and
        the interface did not say so.
      - low
      - Interface 8.5 states the ratio as an operating condition, and the
        bench asserts it.
-     - The clock ratio assertion in every run.
+     - The clock ratio check of the bench in every run, seen failing at a
+       1.5 ns core clock.
 
 3 Cases that held
 =================

@@ -362,8 +362,10 @@ HRESETn, and is sampled synchronously. It clears the AHB slave and STATUS,
 and the data path keeps running. The first transfer after ``hresetn`` rises is
 taken. An access to the core that is in progress when ``hresetn`` is asserted
 is completed on the handshake and its result is discarded. It may or may not
-take effect, and no other register changes. A transfer after the reset waits
-until that handshake has finished, then proceeds normally.
+take effect, and no other register changes. A transfer whose address or
+data phase meets ``hresetn`` is not started and has no effect. A transfer
+after the reset waits until that handshake has finished, then proceeds
+normally.
 
 A core reset whose flag the core has not yet seen acknowledged when
 ``hresetn`` is asserted, or that falls inside a fabric reset, is handshaked

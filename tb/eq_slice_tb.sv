@@ -2695,7 +2695,8 @@ module eq_slice_tb;
   endtask
 
   // Second pulse of 1 ns from 2 to 40 ns after the core has taken the
-  // acknowledge, then pulses of 3 ns while the acknowledge is high
+  // acknowledge, from each of the five phases of hclk against clk, then
+  // pulses of 3 ns while the acknowledge is high
   task automatic handshake_pairs();
     int points;
     int drops;
