@@ -409,6 +409,60 @@ LVT is the default flavour. SLVT is held to 28% of the cells and spent on the
 state metric loop first. The loop's worst slack and its Vt mix are reported
 apart from the rest.
 
+7.1 Timing exceptions
+---------------------
+
+The two sign-off modes are set by case analysis. In both, the asynchronous
+core reset gets a delay bound, and each direction of the configuration
+handshake gets a delay bound and a hold false path. Each exception of the
+constraints is shown in the following table with its mode and the timing
+endpoints that it covers in func and in shift.
+
+=================  =============================  =====  =====  =====  ===============================================
+Command            Paths                          Mode   func   shift  Reason
+=================  =============================  =====  =====  =====  ===============================================
+set_case_analysis  scan_en = 0, test_mode = 0     func   3,395  --     every flop takes its D input, and the core
+                                                         420           reset passes the synchronizer
+set_case_analysis  scan_en = 1, test_mode = 1     shift  --     3,395  every flop takes its scan input, and rst_n
+                                                                420    bypasses the synchronizer
+set_false_path     hclk through scan_en to clk    flow   --     --     the delay of scan_en on hclk says nothing
+                                                                       about the core flops
+set_false_path     clk through scan_en to hclk    flow   --     --     the delay of scan_en on clk says nothing
+                                                                       about the fabric flops
+set_max_delay      rst_n to clk, one core period  both   2      422    a release reaches the synchronizer, and in
+                                                                       test mode every core reset, in one cycle
+set_max_delay      fabric words to clk, one core  both   415    415    the words are read at least two core periods
+                   period                                              after the request is synchronized
+set_false_path     fabric words to clk, hold      both   415    415    the synchronizer resolves the arrival, and
+                                                                       the held words stay stable meanwhile
+set_max_delay      core words to hclk, one        both   41     41     the response is read at least two fabric
+                   fabric period                                       periods after the acknowledge
+set_false_path     core words to hclk, hold       both   41     41     as for the fabric words
+Path exceptions    sum                                   914    1,334  2,248 excepted endpoints in sign-off
+=================  =============================  =====  =====  =====  ===============================================
+
+The fabric words are the 46 hclk flops of the request, the flag acknowledge,
+the armed bit and the held address, direction and write data. The core words
+are the 38 clk flops of the acknowledge, the reset flag, the pending bit,
+busy, the tap load's ready flop and the held read data and error bit. A path
+exception covers the timed endpoints in the fanout of its -from objects that
+its -to clock captures, counted before any false path is applied, and
+sign-off adds them up over both modes, 914 + 1,334 = 2,248 of 6,956 + 6,956 =
+13,912 timed endpoints (``scripts/report_exceptions.tcl``, run R11). In
+shift, 286 core flops behind the reset bypass also take the fabric words, so
+the exceptions reach 458 distinct endpoints in func and 592 in shift. A mode
+setting covers the timing checks that its constant reaches, which are the
+scan enables of 3,393 flops and both clock gates for scan_en, and the 420
+core flops that the core reset clears for test_mode.
+
+Two exceptions were narrowed. The rst_n bound ends at clk registers, since
+in func it also ended at the bypass mux input that test_mode stops, and its
+hold false path, which covered 422 endpoints in shift but no hold check,
+was removed, because rst_n has no clock. Sign-off of run R9 counted 2,666
+excepted endpoints with those two. The flow's own mode leaves scan_en free,
+and its two false paths cover the scan enables of the clk and of the hclk
+flops, which are exactly what their reasons need.
+
 8 Size
 ======
 
