@@ -135,8 +135,9 @@ model writer leaves out, while their delays do not, so the chip's own derates
 apply to those. The chip must time the models with propagated clocks, since
 with ideal clocks the block's clock latency is subtracted from every arc.
 Each output has one clock-to-output arc, taken from the late paths, so the
-early arrival at ``dec_*`` is later in the model than in the block, by 13 to
-18 ps at SS and 6 to 8 ps at FF on the database of run R10. The chip's hold
+early arrival at ``dec_*`` is later in the model than in the block, by up to
+16 ps at SS and 7 ps at FF on the database of run R11, while setup, hold and
+the late clock-to-output agree with flat timing within 2.4 ps. The chip's hold
 checks on registers that capture ``dec_*`` must keep that margin. Figures
 that rest on the SRAM views are estimates, because those views are typical
 only.
