@@ -27,4 +27,5 @@ R7   5172c6f  7         final         +85.9   0       +13.8    0         0    7,
 R8   e864fe9  7         sign-off      +92.6   0       +14.3    0         0    7,401     59,883
 R9   1986706  7         ECO, sign-off +92.6   0       +14.3    0         0    7,401     59,883
 R10  7c856a7  7         make signoff  +92.6   0       +14.3    0         0    7,401     59,883
+R11  9aba208  7         make signoff  +50.8   0       +15.7    0         0    7,152     58,157
 ===  =======  ========  ============  ======  ======  =======  ========  ===  ========  ======
