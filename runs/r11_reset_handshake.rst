@@ -45,9 +45,11 @@ R9's figures::
     fail synth_cells: 57661, recorded as 59658 (within 1.19e+03)
     SIGNOFF FAIL eq_slice (not signed off): 28 passed; failed: record
 
-A run with ``--record`` of its own on the same database then ended with
-``SIGNOFF PASS eq_slice: 28 passed`` and wrote runs/signoff.csv, and the
-compared run ended as stated in the README.
+A run with ``--record`` of its own on the same database then wrote
+runs/signoff.csv, and a compared run followed::
+
+    SIGNOFF PASS eq_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS eq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The corrected RTL synthesizes 3.9% smaller than the frozen one although
 only ahb_slave and core_regs changed (the squarers went from 380 to 322
