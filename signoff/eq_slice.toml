@@ -108,3 +108,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps flops for scan flops after floorplan and stitches the chains after global placement"
+
+# Hand-off views kept in the repository, rebuilt by make views
+[[rebuilt]]
+committed = "views/eq_slice.lef"
+built     = "build/views/eq_slice.lef"
+
+[[rebuilt]]
+committed = "views/eq_slice_*.lib"
+built     = "build/views/eq_slice_*.lib"

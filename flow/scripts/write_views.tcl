@@ -131,6 +131,7 @@ if {$view eq "abstract"} {
   lassign [lmap value $keepout_rect {ord::dbu_to_microns $value}] hole_lx hole_ly hole_ux hole_uy
   set input  [open $out_dir/logs/eq_slice_full.lef]
   set output [open $out_dir/eq_slice.lef w]
+  puts $output "# eq_slice abstract, written by make views (flow/scripts/write_views.tcl)"
   set in_obs 0
   set layer  ""
   foreach line [split [read -nonewline $input] "\n"] {
@@ -311,6 +312,7 @@ if {$view eq "abstract"} {
 
   set input    [open $out_dir/logs/eq_slice_${view}_written.lib]
   set output   [open $out_dir/eq_slice_$view.lib w]
+  puts $output "/* eq_slice timing model, written by make views (flow/scripts/write_views.tcl) */"
   set replaced 0
   set kept     {}
   set check    ""
