@@ -10,7 +10,7 @@ CONFIG     := signoff/eq_slice.toml
 RTL        := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', '@') for a in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: all ci ci-flow signoff feed-points feed-points-check model cases-check bench signoff-ci early doc-image clean
+.PHONY: all ci ci-flow signoff feed-points feed-points-check model cases-check bench signoff-ci early views-keep pin-table doc-image clean
 
 all: ci
 
@@ -118,9 +118,26 @@ signoff: model cases-check
 	$(MAKE) views VIEWS_SOURCE=$(ECO_RESULTS)
 	$(MAKE) views-check
 	$(SIGNOFF) run $(CONFIG) -j 6 --out $(BUILD)/signoff/eq_slice
+	$(SIGNOFF) run $(CONFIG) -j 6 --release --out $(BUILD)/signoff/release
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/cases $(BUILD)/signoff $(BUILD)/formal
+
+# ---------------------------------------------------------------------------
+# Views kept in the repository
+# ---------------------------------------------------------------------------
+
+# The abstract and the timing models of the last make views. Sign-off's
+# rebuilt check compares them with the ones that each run builds.
+KEPT_VIEWS = eq_slice.lef eq_slice_ss.lib eq_slice_ff.lib
+
+views-keep:
+	mkdir -p views
+	cp $(addprefix $(BUILD)/views/,$(KEPT_VIEWS)) views/
+
+# Pin table of the integration notes, from the kept abstract
+pin-table:
+	$(PYTHON) scripts/pin_table.py --lef views/eq_slice.lef --out doc/integration_pins.rst
 
 # ---------------------------------------------------------------------------
 # Layout picture for the README
