@@ -9,106 +9,219 @@ eq_slice integration notes
 1 Block
 =======
 
-The eq_slice block is a flat ASAP7 hard macro with its supply pins on M9 and
-its signal pins on M4 (east and west edges) and M5 (north and south edges).
-Signals are routed on M1 to M7, and M8 and M9 carry only power. The figures
-below are those of run R3 (placement, FFE_TAPS = 7) and are fixed at RTL
-freeze.
+The eq_slice block is a flat ASAP7 hard macro. Signals are routed on M1 to
+M7, and M8 and M9 carry only power. The signal pins lie on M4 on the east
+and west edges and on M5 on the north and south edges, and the supply pins
+are straps on M9. The outline is frozen, and the other figures in this
+document are those of run R11.
 
-=================  ==========================================
+=================  ==========================================================
 Item               Value
-=================  ==========================================
-Die                144.18 x 103.68 um
-Core               142.02 x 101.52 um, 1.08 um margin
+=================  ==========================================================
+Die                144.18 x 103.68 um, origin at the lower left
+Core               142.02 x 101.52 um, 1.08 um margin on every side
 Keep-out           15 x 15 um at the northeast corner of the die
 Memories           fakeram7_128x64, 3 x fakeram7_64x21
-Supplies           VDD, VSS on M9
-=================  ==========================================
+Cells              58,157 placed, tap, filler and decap cells excluded
+Supplies           VDD and VSS, straps on M9
+Clocks             clk 800 MHz, hclk 250 MHz, asynchronous
+=================  ==========================================================
 
-The northeast keep-out holds no cells and no wiring on M1 to M3. It is left
-for the process and voltage monitor that the chip places in every slice
-group, which may route on M1 to M3 there.
+The functional behaviour at the ports and registers is given in the eq_slice
+interface document, and the plan, floorplan and timing budgets in the eq_slice
+specification.
 
-2 Clocks
+2 Pins
+======
+
+Every signal pin is a single shape on the edge of the die, as shown in the
+following table, which is written from the abstract by ``make pin-table``.
+Coordinates are the centres of the pin shapes, from the lower left corner of
+the die.
+
+.. include:: integration_pins.rst
+
+The sample pins lie on the west edge below the coefficient memory and the
+phase pins on the north edge just west of the keep-out. The decision pins are
+on the east edge below the survivor memories. The AHB, clock, reset and scan
+pins are on the south edge, with ``clk`` at its centre. Scan chain ``n`` uses
+``scan_in[n]`` and ``scan_out[n]``.
+
+Every port is timed with a BUFx2_ASAP7_75t_R driver and a 4 fF load. Input
+and output delays count from the mean clock arrival at the block's port
+registers. The budgets outside the block are shown in the following table.
+
+=================================  ======  ===============  ==============
+Ports                              Edge    Clock            Budget outside
+=================================  ======  ===============  ==============
+smp_valid, smp_start, smp_data     west    clk              450 ps
+phase                              north   clk              550 ps
+dec_*                              east    clk              450 ps
+ahb_*, hresetn                     south   hclk             2.0 ns
+scan_in[6:0], scan_out[6:0]        south   clk              30% of period
+scan_in[7], scan_out[7]            south   hclk             30% of period
+rst_n                              south   none             asynchronous
+scan_en, test_mode                 south   none             held by mode
+=================================  ======  ===============  ==============
+
+3 Keep-out
+==========
+
+The 15 x 15 um square at the northeast corner of the die, from (129.18,
+88.68) to (144.18, 103.68), holds no cells of the block and no block wiring
+on M1 to M3. It is left for the process and voltage monitor that the chip
+places in every slice group. The monitor may place cells there and route on
+M1 to M3, and it is reached from the north or east edge of the die, since
+the block surrounds it on the other two sides.
+
+The block may route M4 to M7 across the keep-out, and its M8 and M9 supply
+mesh runs over it, so the abstract obstructs M4 to M9 there.
+
+4 Supplies
+==========
+
+VDD and VSS are the only supplies. The grid has rails on M1 and M2, straps on
+M5, M6 and M7, and a mesh on M8 and M9 at a pitch of 10.8 um. The supply pins
+are the 13 VDD and 13 VSS straps on M9, each 1.6 um wide and running the
+height of the core.
+
+The block expects its supply from bumps above it: 16 um pads on a 21.6 um
+checkerboard of VDD and VSS, with rows at multiples of 21.6 um from the
+lower edge of the die and the VDD pads centred on the block's VDD straps, the
+westmost of which lies 10.75 um from the west edge. Slices placed at
+multiples of 21.6 um in both directions all see the same pads. The block's
+static drop was judged with exactly these feed points. It is 11.7 mV (1.86%)
+at the slow corner with 19.60 mW of power, against a budget of 3% of 0.63 V,
+which is 18.9 mV on each rail inside the block. The drop in the chip's bumps,
+package and upper grid comes on top of it, so the chip's own budget must
+leave that share to the block.
+
+The power includes the memories at the specification's assumed 1.5 mW for
+the 128x64 and 0.6 mW for each 64x21, since their views carry no power
+data.
+
+5 Clocks
 ========
 
 ``clk`` is the 800 MHz core clock and ``hclk`` the 250 MHz fabric clock.
-They are asynchronous, and every crossing between them is inside the block.
-The chip must not time a path between them. Both clock pins lie on the south
-edge, ``clk`` at its centre.
+They are asynchronous, and every crossing between them is inside the block,
+so the chip must not time a path between them. ``clk`` must run at least
+three times as fast as ``hclk`` whenever either reset can be asserted,
+because the reset handshake between the domains relies on it. A slower core
+clock, a bypassed PLL for example, must be held with both domains in reset.
 
-Scan shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+The clock trees are built inside the block, from the pins on the south edge.
+Their insertion delays at the slow corner with extracted parasitics are
+shown in the following table. The chip must balance its own clock tree to
+the block's pins with these delays.
 
-3 Resets
+======  =======  ==================  =========  ======
+Clock   Sinks    Insertion (ps)      Mean (ps)  Skew
+======  =======  ==================  =========  ======
+clk     3,290    227.3 to 292.4      267.2      65.2 ps
+hclk    109      89.5 to 93.5        91.1       4.1 ps
+======  =======  ==================  =========  ======
+
+Scan shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode``
+at 1.
+
+6 Resets
 ========
 
 ``rst_n`` resets the core domain. It can be asserted at any time and for as
-little as 1 ns, and it is released through the block's own synchronizer.
+little as 1 ns, and it is released through the block's own two-flop
+synchronizer, so the chip needs no timing on it in func. The block bounds the
+path from the pin to the synchronizer to one ``clk`` period, so that a
+release reaches both of its flops in the same cycle.
+
 ``hresetn`` resets the AHB slave. It must be released on a rising edge of
-``hclk``, as AHB requires of HRESETn, and it is timed as an ``hclk`` input
-with the AHB budget. At power-up both resets must be asserted together for at
-least 8 cycles of each clock, with both clocks running.
+``hclk``, as AHB requires of HRESETn, because the fabric flops use it as a
+synchronous reset. It is timed as an ``hclk`` input with the AHB budget, and
+the first transfer after its release is taken.
 
-A reset of either domain alone is allowed. After a core reset, software must
-rewrite the registers (not the memories) and set CTRL.run again. STATUS bit 3
-tells it that a core reset happened, and is cleared by writing 1.
+At power-up both resets must be asserted together for at least 8 cycles of
+each clock, with both clocks running. They may be released in either order,
+and a four-state simulation of each order leaves no control output unknown
+(``make xcheck``).
 
-4 Ports and budgets
-===================
+A reset of either domain alone is allowed. A core reset clears the data path
+and the core registers, and the memories keep their contents. Software must
+then rewrite the registers and set CTRL.run again. STATUS bit 3 tells it
+that a core reset happened, and is cleared by writing 1. While the core
+domain is in reset, and until the fabric side has seen that reset, every
+access but STATUS gets ERROR. A fabric reset alone clears the AHB slave and
+STATUS, and the data path keeps running.
 
-The pins lie on the edges listed in the following table. Input and output
-delays count from the mean clock arrival at the block's port registers, and
-every port is timed with a BUFx2_ASAP7_75t_R driver and a 4 fF load.
+In test mode ``rst_n`` bypasses the synchronizer and acts as a synchronous
+reset of the core domain. The block then bounds the path from the pin to
+every core flop to one ``clk`` period, and the timing of ``rst_n`` against
+``clk`` is left to the tester.
 
-=================================  ==========  ===============  ==============
-Ports                              Edge        Clock            Budget outside
-=================================  ==========  ===============  ==============
-smp_valid, smp_start, smp_data     west        clk              450 ps
-phase                              north       clk              550 ps
-dec_*                              east        clk              450 ps
-ahb_*, hresetn                     south       hclk             2.0 ns
-clk, rst_n, scan_en, test_mode     south
-hclk, scan_in[7], scan_out[7]      south       hclk (chain 7)
-scan_in[6:0], scan_out[6:0]        south       clk (chains 0-6)
-=================================  ==========  ===============  ==============
-
-The phase pins lie on the north edge west of the keep-out, next to the
-coefficient memory. The sample pins are on the west edge below it.
-
-5 Scan
+7 Scan
 ======
 
-The block has eight scan chains, stitched by location: chains 0 to 6 on
-``clk`` (469 flops each, one with 468) and chain 7 on ``hclk`` (104 flops).
-No chain mixes clocks. The scan flops have only an inverted output, so every
-flop of a chain inverts the data, and a chain of odd length delivers it
-inverted. The test program must allow for it. The two asynchronous flops of the core reset
-synchronizer are not scanned. Every clock gate takes ``scan_en`` as its test
-enable. In test mode ``rst_n`` bypasses the synchronizer and acts as a
-synchronous reset.
+The flow swaps every flop but the two of the core reset synchronizer for a
+scan flop and stitches the chains by location. No chain mixes clocks. The
+chains are shown in the following table (``make scan-shift``, run R11).
 
-6 Power
-=======
+=====  ======  ===========  ============  =====  ==========
+Chain  Clock   Input        Output        Flops  Data
+=====  ======  ===========  ============  =====  ==========
+0      clk     scan_in[0]   scan_out[0]   470    true
+1      clk     scan_in[1]   scan_out[1]   469    inverted
+2      clk     scan_in[2]   scan_out[2]   469    inverted
+3      clk     scan_in[3]   scan_out[3]   469    inverted
+4      clk     scan_in[4]   scan_out[4]   469    inverted
+5      clk     scan_in[5]   scan_out[5]   469    inverted
+6      clk     scan_in[6]   scan_out[6]   469    inverted
+7      hclk    scan_in[7]   scan_out[7]   109    inverted
+=====  ======  ===========  ============  =====  ==========
 
-The grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8
-and M9 with the supply pins on M9 at a pitch of 10.8 um. The block expects
-its supply from bumps above it: 16 um pads on a 21.6 um checkerboard of VDD
-and VSS, with rows at multiples of 21.6 um from the die's lower edge and the
-VDD pads centred on the block's VDD straps of M9, the westmost of which lies
-10.75 um from the die's west edge. Slices placed at multiples of 21.6 um in
-both directions all see the same pads. The block's drop was judged with
-exactly these feed points.
+The ASAP7 scan flops have only an inverted output, so every flop of a chain
+inverts the data, and a chain of odd length delivers it inverted. The test
+program must allow for it. Every clock gate takes ``scan_en`` as its test
+enable.
 
-The static drop budget on each rail inside the block is 3% of 0.63 V, which
-is 18.9 mV at the slow corner. The drop in the chip's bumps and package comes
-on top of it, so the chip's own budget must leave that share to the block.
+Shift is timed as its own mode, with ``scan_en`` and ``test_mode`` held at 1
+by case analysis and both clocks at 10 ns. The scan ports get 30% of their
+chain clock's period each way outside the block, which is 3 ns in shift and
+375 ps for chains 0 to 6 and 1.2 ns for chain 7 in func. Capture is not
+timed as a mode of its own. With ``scan_en`` at 0 and ``test_mode`` at 1 the
+block differs from func only in the reset bypass.
 
-7 Views
+8 Constraints
+=============
+
+The chip times the block through its Liberty models, which hold the
+block's timing in func mode, or flat from the netlist, the parasitics and
+the SDC views. In either case it must carry the following constraints.
+
+========================================  ====================================
+Constraint                                Reason
+========================================  ====================================
+clk and hclk in asynchronous groups       every crossing is inside the block
+propagated clocks at the block's pins     the models' arcs include the
+                                          block's clock insertion
+hresetn as an hclk input, 2.0 ns budget   it is a synchronous reset
+scan_en = 0, test_mode = 0 in func        the block's models assume them
+scan_en = 1, test_mode = 1 in shift       the shift SDC view assumes them
+========================================  ====================================
+
+The block's own exceptions are all inside it: a delay bound of one period and
+a hold false path on each direction of the configuration handshake, and the
+delay bound on ``rst_n``. The exceptions table in the eq_slice specification,
+section 7.1, gives each with its endpoints and reason. A flat timing run of
+the chip reads them from the SDC views and needs none of its own for the
+block. No exception touches a path of the state metric loop.
+
+9 Views
 =======
 
 The hand-off views are built by ``make views`` from the final database of the
 ECO stage, as shown in the following table, and ``make views-check`` reads
-each of them back with the tool that consumes it.
+each of them back with the tool that consumes it. The abstract and both
+timing models are also kept in ``views/``, and sign-off's rebuilt check
+compares each run's views with them.
 
 =====================  ======================================================
 View                   Contents
@@ -138,6 +251,33 @@ Each output has one clock-to-output arc, taken from the late paths, so the
 early arrival at ``dec_*`` is later in the model than in the block, by up to
 16 ps at SS and 7 ps at FF on the database of run R11, while setup, hold and
 the late clock-to-output agree with flat timing within 2.4 ps. The chip's hold
-checks on registers that capture ``dec_*`` must keep that margin. Figures
-that rest on the SRAM views are estimates, because those views are typical
-only.
+checks on registers that capture ``dec_*`` must keep that margin.
+
+The memories have typical views only. Every figure of a path that starts or
+ends at a memory pin is therefore an estimate, and the block derates those
+cells by 10% to cover it. In the views, this concerns the timing of the
+coefficient and tap memory reads and of the survivor memory writes and
+reads, which are all inside the block and reach no port, and the power and
+drop of section 4, which take the memories at assumed figures.
+
+10 Not checked
+==============
+
+The following items were not checked for this release.
+
+==========================================  ==================================
+Item                                        Reason
+==========================================  ==================================
+Memory timing at SS and FF                  the memory views are typical only
+Memory power and drop from the macros       the views carry no power data
+Transistor-level LVS                        ASAP7 has no LVS deck, so sign-off
+                                            traces the metal to the cell pins
+eq_slice.pg.v read by an LVS tool           no chip-level LVS flow is installed
+Antenna rules                               the kit has none
+Capture as a timing mode                    only func and shift are modes of
+                                            the specification
+Dynamic drop and electromigration           not targets of the specification
+Early clock-to-output of the models         one arc per output, section 9
+Scan port budgets against the chip          the specification sets none, so
+                                            30% of the period is assumed
+==========================================  ==================================
