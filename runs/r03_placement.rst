@@ -43,16 +43,16 @@ placement (taps), exceptions, constrained and sdc in both modes.
 
 Before and after the changes of R1 and R2:
 
-=====================  ==========  ==========
-Figure                 R1          R3
-=====================  ==========  ==========
-FFE_TAPS               11          7
-Synthesized cells      66,341      59,662
-SLVT share             42%         0%
-Core (um)              149.4x106.9 142.0x101.5
-WNS at placement (ps)  +164.6      +147.8
-State metric loop      +498.7      +360.0
-=====================  ==========  ==========
+=====================  ===========  ===========
+Figure                 R1           R3
+=====================  ===========  ===========
+FFE_TAPS               11           7
+Synthesized cells      66,341       59,662
+SLVT share             42%          0%
+Core (um)              149.4x106.9  142.0x101.5
+WNS at placement (ps)  +164.6       +147.8
+State metric loop      +498.7       +360.0
+=====================  ===========  ===========
 
 The state metric loop lost slack because its cells are now LVT and RVT. It
 keeps 360 ps at placement, so SLVT is not needed there yet.

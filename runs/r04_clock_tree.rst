@@ -36,15 +36,15 @@ with the worst hold path at +20.0 ps (the hold margin that repair keeps).
 The clock tree shows 225 ps of setup skew on ``clk``, between the earliest
 leaf (the front end's clock gate) and the latest register.
 
-=====================  ==========  ==========
-Figure                 R3          R4
-=====================  ==========  ==========
-Stage                  placement   global route
-Cells                  56,318      60,024
-WNS (ps)               +147.8      +46.0
-Worst hold (ps)        -10.2       +20.0
-Overflow               0.195 (gpl) 0
-=====================  ==========  ==========
+=====================  ===========  ============
+Figure                 R3           R4
+=====================  ===========  ============
+Stage                  placement    global route
+Cells                  56,318       60,024
+WNS (ps)               +147.8       +46.0
+Worst hold (ps)        -10.2        +20.0
+Overflow               0.195 (gpl)  0
+=====================  ===========  ============
 
 The setup slack fell by about 100 ps from placement, most of it to the tree's
 skew and to wire on the longer nets. With no overflow and positive slack

@@ -2,9 +2,9 @@
 .. r10_one_go.rst : make signoff in one go on the frozen RTL
 .. ===========================================================================
 
-=====================================
+======================================
 R10 make signoff in one go, frozen RTL
-=====================================
+======================================
 
 ``make signoff`` ran once from a clean checkout of commit 7c856a7 on an empty
 build folder, with the frozen RTL of commit 9e0b816. It is the first run of

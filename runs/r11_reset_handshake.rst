@@ -2,9 +2,9 @@
 .. r11_reset_handshake.rst : make signoff on the corrected reset handshake
 .. ===========================================================================
 
-==============================================
+=================================================
 R11 make signoff on the corrected reset handshake
-==============================================
+=================================================
 
 The RTL changed after the freeze for design review F-1 (commit 351815d). The
 frozen RTL failed the proof ``make formal-tap-write``: its counterexample, at
