@@ -14,18 +14,19 @@ until a run reaches detailed routing. Sign-off rows give sign-off's own
 figures: slack with extracted parasitics, hold at the fast corner and the
 cell area without fill.
 
-===  =======  ========  ============  ======  ======  =======  ========  ===  ========  ======
-Run  Commit   FFE_TAPS  Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um2  Cells
-===  =======  ========  ============  ======  ======  =======  ========  ===  ========  ======
-R1   56149d8  11        placement     +164.6  0       -9.9     0.0997    --   8,487     --
-R2   1359a8b  7 to 15   synthesis     --      --      --       --        --   --        --
-R3   9e0b816  7         placement     +147.8  0       -10.2    0.195     --   7,670     56,318
-R4   9e0b816  7         global route  +46.0   0       +20.0    0         --   --        60,024
-R5   9e0b816  7         final         +89.8   0       +15.3    0         0    --        60,024
-R6   9e0b816  7         sign-off      +100.0  0       +16.6    0         0    7,454     60,024
-R7   5172c6f  7         final         +85.9   0       +13.8    0         0    7,998     59,883
-R8   e864fe9  7         sign-off      +92.6   0       +14.3    0         0    7,401     59,883
-R9   1986706  7         ECO, sign-off +92.6   0       +14.3    0         0    7,401     59,883
-R10  7c856a7  7         make signoff  +92.6   0       +14.3    0         0    7,401     59,883
-R11  9aba208  7         make signoff  +50.8   0       +15.7    0         0    7,152     58,157
-===  =======  ========  ============  ======  ======  =======  ========  ===  ========  ======
+===  =======  ========  =============  ======  ======  =======  ========  ===  ========  ======
+Run  Commit   FFE_TAPS  Stage          WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um2  Cells
+===  =======  ========  =============  ======  ======  =======  ========  ===  ========  ======
+R1   56149d8  11        placement      +164.6  0       -9.9     0.0997    --   8,487     --
+R2   1359a8b  7 to 15   synthesis      --      --      --       --        --   --        --
+R3   9e0b816  7         placement      +147.8  0       -10.2    0.195     --   7,670     56,318
+R4   9e0b816  7         global route   +46.0   0       +20.0    0         --   --        60,024
+R5   9e0b816  7         final          +89.8   0       +15.3    0         0    --        60,024
+R6   9e0b816  7         sign-off       +100.0  0       +16.6    0         0    7,454     60,024
+R7   5172c6f  7         final          +85.9   0       +13.8    0         0    7,998     59,883
+R8   e864fe9  7         sign-off       +92.6   0       +14.3    0         0    7,401     59,883
+R9   1986706  7         ECO, sign-off  +92.6   0       +14.3    0         0    7,401     59,883
+R10  7c856a7  7         make signoff   +92.6   0       +14.3    0         0    7,401     59,883
+R11  9aba208  7         make signoff   +50.8   0       +15.7    0         0    7,152     58,157
+R12  4c09daf  7         make signoff   +50.8   0       +15.7    0         0    7,152     58,157
+===  =======  ========  =============  ======  ======  =======  ========  ===  ========  ======
