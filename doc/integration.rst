@@ -13,7 +13,8 @@ The eq_slice block is a flat ASAP7 hard macro. Signals are routed on M1 to
 M7, and M8 and M9 carry only power. The signal pins lie on M4 on the east
 and west edges and on M5 on the north and south edges, and the supply pins
 are straps on M9. The outline is frozen, and the other figures in this
-document are those of run R11.
+document are those of run R12, the make signoff of release 1.0, whose
+database is identical to that of run R11.
 
 =================  ==========================================================
 Item               Value
@@ -162,7 +163,7 @@ every core flop to one ``clk`` period, and the timing of ``rst_n`` against
 
 The flow swaps every flop but the two of the core reset synchronizer for a
 scan flop and stitches the chains by location. No chain mixes clocks. The
-chains are shown in the following table (``make scan-shift``, run R11).
+chains are shown in the following table (``make scan-shift``, run R12).
 
 =====  ======  ===========  ============  =====  ==========
 Chain  Clock   Input        Output        Flops  Data
@@ -249,7 +250,7 @@ apply to those. The chip must time the models with propagated clocks, since
 with ideal clocks the block's clock latency is subtracted from every arc.
 Each output has one clock-to-output arc, taken from the late paths, so the
 early arrival at ``dec_*`` is later in the model than in the block, by up to
-16 ps at SS and 7 ps at FF on the database of run R11, while setup, hold and
+16 ps at SS and 7 ps at FF on the database of run R12, while setup, hold and
 the late clock-to-output agree with flat timing within 2.4 ps. The chip's hold
 checks on registers that capture ``dec_*`` must keep that margin.
 

@@ -492,6 +492,7 @@ Item            Value
 ==============  ==================================================
 RTL at freeze   commit 9e0b816
 RTL now         commit 351815d, reset handshake (F-1), run R11
+Release 1.0     commit 4c09daf, run R12
 Die             144.18 x 103.68 um
 Core            142.02 x 101.52 um
 Die area        14,949 um2
