@@ -29,4 +29,5 @@ R9   1986706  7         ECO, sign-off  +92.6   0       +14.3    0         0    7
 R10  7c856a7  7         make signoff   +92.6   0       +14.3    0         0    7,401     59,883
 R11  9aba208  7         make signoff   +50.8   0       +15.7    0         0    7,152     58,157
 R12  4c09daf  7         make signoff   +50.8   0       +15.7    0         0    7,152     58,157
+R13  80a6cc3  7         make signoff   +50.8   0       +15.7    0         0    7,152     58,157
 ===  =======  ========  =============  ======  ======  =======  ========  ===  ========  ======

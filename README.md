@@ -25,8 +25,10 @@ clean checkout of commit 4c09daf on an empty build folder, which took
 136 minutes and ended with SIGNOFF PASS from both the full and the
 `--release` sign-off run, with every own check passing. The commits after
 4c09daf up to the tag change only `README.md`, `doc/` and `runs/`, which no
-step of the build reads. The hand-off views, their read-back and the
-integration notes are described in the eq_slice integration notes.
+step of the build reads. Run R13 then repeated `make signoff` on a clean
+checkout of the tag itself, in 142 minutes, with a byte-identical final
+database and the same two verdicts. The hand-off views, their read-back and
+the integration notes are described in the eq_slice integration notes.
 
 The RTL was frozen at commit 9e0b816 with a die of 144.18 x 103.68 um
 (14,949 um2) and a core of 142.02 x 101.52 um. The reset handshake was
