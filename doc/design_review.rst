@@ -17,7 +17,9 @@ RTL was written. A second reading of the plan added the cases R2-1 to R2-5.
 The fix of F-1 changed the crossing handshake after the RTL freeze. Its
 sections of the plan were reviewed twice before the RTL changed, each time by
 a reviewer who had only the requirements and those sections, which added the
-cases R3-1 to R3-7 and R4-1 to R4-4. The last column names the testbench case
+cases R3-1 to R3-7 and R4-1 to R4-4. The outline of release 1.1 changed the
+floorplan sections, which were reviewed in the same way before the flow ran
+on it, and this added the cases R5-1 to R5-3. The last column names the testbench case
 or run, model check or flow run that covers the fault. Cases and runs are
 named as in their ``+test`` argument, where one run can hold several cases
 (``abort-runctl``, for example).
@@ -280,6 +282,42 @@ table.
      - The clock ratio check of the bench in every run, seen failing at a
        1.5 ns core clock.
 
+   * - R5-1
+     - The plan gave the bump pads' pitch but not the origin of their rows.
+       Read with the first row flush on the south edge of the die, the fifth
+       row spans 86.4 to 102.4 um and overhangs the 101.52 um die of release
+       1.1, so it is left out, and the pads fall from 12 VDD and 13 VSS to
+       10 and 10, and the plan did not say whether the northmost M8 strap
+       still fits the lower die. A sheet estimate put the VSS drop at the
+       coefficient memory at up to 17.2 mV against 18.9 mV.
+     - medium
+     - Specification 6.3 states the rule of the feed point script: rows
+       centred at multiples of 21.6 um from the south edge of the die. The
+       top row then spans 78.4 to 94.4 um and fits both dies, and no pad is
+       lost: both hold 12 VDD and 12 VSS pads. Specification 6.1 states that
+       the lower die still holds every M8 strap (the floorplan of R14 has the
+       same 9 VDD and 10 VSS straps as R12). The taller core proposed with
+       the case would exceed the die area goal of 14,500 um2.
+     - The feed point counts of runs R14 and R15 against R12, and sign-off's
+       ir check on each rail in R15.
+   * - R5-2
+     - A VSS pad lies over two VSS straps of M9, and the outer edge of one
+       coincides with the pad's edge. Whether that strap is fed depended on
+       a strict or an inclusive comparison, which halves or doubles the VSS
+       feed points.
+     - low
+     - Specification 6.3 states that a strap is fed when its centre line
+       lies under the pad, which puts the second strap 0.8 um inside the
+       pad, as the feed point script does.
+     - ``make feed-points-check`` in R15, and the counts in its record.
+   * - R5-3
+     - Specification 6.1 gave the core width as 1,290 sites, which is the
+       count of 0.108 um pairs of 0.054 um sites, and the area saved as
+       584 um2 where it is 586 um2.
+     - low
+     - Both figures corrected: 2,580 sites, 586 um2.
+     - ``make floorplan-check`` on the placed database of R14 and R15.
+
 3 Cases that held
 =================
 
@@ -288,3 +326,14 @@ The trellis, level indexing and traceback numbering, the metric spread bound
 timing, the double reversal buffer, the pin counts per edge, the macro
 orientations, the port budgets and an estimate of about 820 ps for the state
 metric loop at the slow corner were worked through and held.
+
+For the outline of release 1.1 the following held: the utilization of
+54.05% with 131 um2 of growth left below 55%; the sample pins from 44.0 to
+76.7 um on the west edge, below the coefficient memory; the phase pins from
+21.0 to 25.8 um on the north edge, 100.7 um west of the keep-out; the
+decision pins from 46.1 to 57.6 um on the east edge, 2.16 um below the
+survivor memories; the south groups without overlap; the gaps of 2.19 um
+between the survivor memories and of 2.17 um below the keep-out; the M7 and
+M9 straps over the survivor memories; the same bump columns on both dies;
+the state metric cluster 2.7 um nearer the branch metric unit; and a routed
+density near 55% of the free area, against the placed ceiling of 65%.

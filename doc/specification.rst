@@ -287,39 +287,54 @@ the fabric flops use it directly as a synchronous reset. It is timed as an
 6.1 Outline
 -----------
 
-The core was derived at RTL freeze from the synthesized netlist at
-FFE_TAPS = 7. Its cell area, memories included, was 7,783 um2, and at 54%
-utilization the core needed 14,413 um2. At an aspect ratio of 1.4 this gives
-142.02 x 101.52 um, with the width on the 0.108 um site and track grid and
-the height on pairs of 0.27 um rows. A margin of 1.08 um on each side gives a
-die of 144.18 x 103.68 um, which is 14,949 um2. The 15 x 15 um keep-out at the
-northeast corner of the die has no rows, a placement blockage and routing
-blockages on M1 to M3.
+The outline of release 1.1 is derived from the netlist of release 1.0, whose
+cell area with the memories is 7,482.2 um2 (run R11). At 54% utilization
+the core needs 13,856 um2, and at an aspect ratio of 1.4 this is
+139.28 x 99.48 um. The width is rounded to 0.108 um, which is two 0.054 um
+sites and one pin track, and the height to pairs of 0.27 um rows. This gives
+a core of 139.32 x 99.36 um (2,580 sites, 368 rows), with an aspect ratio of
+1.402, which holds the netlist at 54.1%. A margin of 1.08 um on each side
+gives a die of 141.48 x 101.52 um, which is 14,363 um2, or 586 um2 less than
+the die of release 1.0. The 15 x 15 um keep-out at the northeast corner of
+the die has no rows, a placement blockage and routing blockages on M1 to M3.
+
+The die is 2.70 um narrower and 2.16 um lower than that of release 1.0. The
+width change is half the pitch of the M5 and M7 straps and a quarter of the
+M9 pitch, so the offsets of the M7 and M9 straps are reduced by 2.70 um, and
+every strap keeps its place relative to the east edge and the survivor
+memories there. The horizontal M8 straps keep their offset from the south
+edge of the core, and the lower die still holds all of them, 9 of VDD and
+10 of VSS, the northmost from 99.48 to 101.08 um. The bump rows count from
+the south edge of the die, so the top row of pads also still fits
+(section 6.3).
 
 The outline is frozen. The die and core are settings of the flow, and the
-outline hook no longer derives them from the netlist that it is given. It
-reports the utilization that the netlist gives in the frozen core. The
-floorplan check allows it one point above 54%, since growth eats the margin
-below the placed ceiling, and three points below, since synthesis alone
-moves it by two. The reset handshake change after the freeze (section 8.1)
-touched two small units, yet the netlist came out 3.9% smaller, 7,482
-against 7,783 um2 with the memories, which is 51.9% of the frozen core (run
-R11).
+outline hook reports the utilization that the netlist gives in the frozen
+core. The floorplan check allows it one point either side of 54%. Growth
+beyond that eats the margin below the placed ceiling, and a shortfall
+leaves the outline oversized.
+
+Release 1.0 kept the outline frozen at RTL freeze, a die of
+144.18 x 103.68 um and a core of 142.02 x 101.52 um, derived from 7,783 um2
+of cells and memories. The reset handshake change after the freeze
+(section 8.1) made the netlist 3.9% smaller, which is 51.9% of that core,
+and the floorplan check of release 1.0 allowed three points below 54%.
 
 6.2 Placement
 -------------
 
 The placement follows the data flow from west to east. The memories are found
 by their cell names and placed by the floorplan script as shown in the
-following table (run R3). Their pins all lie on one edge, on M4.
+following table for the outline of release 1.1. Their pins all lie on one
+edge, on M4.
 
 =================  ===============  ===========================  ======  ==========
 Memory             Instance         Lower left (um)              Orient  Pins face
 =================  ===============  ===========================  ======  ==========
-fakeram7_128x64    u_coef_mem       (1.080, 80.976)              MY      east
-fakeram7_64x21     u_tap_mem        (79.191, 1.104)              R0      west
-fakeram7_64x21     u_surv_mem1      (137.590, 75.312)            R0      west
-fakeram7_64x21     u_surv_mem0      (137.590, 61.920)            R0      west
+fakeram7_128x64    u_coef_mem       (1.080, 78.816)              MY      east
+fakeram7_64x21     u_tap_mem        (77.706, 1.104)              R0      west
+fakeram7_64x21     u_surv_mem1      (134.890, 73.152)            R0      west
+fakeram7_64x21     u_surv_mem0      (134.890, 59.760)            R0      west
 =================  ===============  ===========================  ======  ==========
 
 The coefficient memory sits flush with the northwest corner of the core,
@@ -335,7 +350,20 @@ The sample pins lie on the west edge below the coefficient memory, the
 phase pins on the north edge just east of it, the decision pins on the east
 edge below the survivor memories, and the AHB, clock, reset and scan pins on
 the south edge, with ``clk`` at its centre. Pins are on M4 on the east and
-west edges and on M5 on the north and south edges.
+west edges and on M5 on the north and south edges, each on the nearest
+track to its place. The groups are placed as shown in the following table.
+
+============================  =====  =====  =====  =============================================
+Pins                          Count  Edge   Pitch  Place
+============================  =====  =====  =====  =============================================
+smp_valid, smp_start, smp_*   18     west   1.92   top pin 2.16 um below the coefficient memory
+phase                         6      north  0.96   from 3.24 um east of the coefficient memory
+dec_*                         13     east   0.96   top pin 2.16 um below the lower survivor memory
+clk                           1      south         centre of the edge
+rst_n, test_mode, scan_en     3      south  0.96   east of ``clk``
+hclk, hresetn, chain 7, ahb   90     south  0.48   east end 1.92 um west of the centre
+chains 0 to 6                 14     south  0.96   from 2.16 um east of the tap memory
+============================  =====  =====  =====  =============================================
 
 6.3 Power and IR budget
 -----------------------
@@ -355,10 +383,15 @@ The static drop budget on each rail is 3% of 0.63 V, which is 18.9 mV, with
 the slice's power at the slow corner plus 1.5 mW on the 128x64 memory and
 0.6 mW on each 64x21. The drop is judged with the supply fed where the chip's
 bumps meet the M9 straps. The bumps are taken as 16 um pads on a 21.6 um
-checkerboard of VDD and VSS, with the VDD pads centred on VDD straps, and
-each pad feeds every strap of its own net beneath it, at points 2 um apart.
-Pads that overhang the die are left out, so the edges are fed less than in
-the chip. The feed points are written from the layout by
+checkerboard of VDD and VSS, with the rows centred at multiples of 21.6 um
+from the south edge of the die and the westmost VDD pad centred on the
+westmost VDD strap of M9. Each pad feeds every strap of its own net whose
+centre line lies under it, at points 2 um apart along the pad's height. A
+VDD pad covers one VDD strap and a VSS pad two VSS straps, one of them
+0.8 um inside the pad's edge. Pads that overhang the die are left out, so
+the edges are fed less than in the chip. The dies of release 1.0 and 1.1
+both hold four rows of six pads, 12 of VDD and 12 of VSS, which feed 108
+points on VDD and 216 on VSS. The feed points are written from the layout by
 ``scripts/feed_points.tcl`` into the sign-off configuration.
 
 6.4 Clock tree

@@ -60,9 +60,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # Floorplan
 # ===========================================================================
 
-# Outline frozen with the RTL, from 54% utilization at a 1.4:1 aspect
-export EQ_DIE_AREA        = 0 0 144.18 103.68
-export EQ_CORE_AREA       = 1.08 1.08 143.10 102.60
+# Outline of release 1.1, from 54% utilization of the release 1.0 netlist
+# at a 1.4:1 aspect (specification section 6.1)
+export EQ_DIE_AREA        = 0 0 141.48 101.52
+export EQ_CORE_AREA       = 1.08 1.08 140.40 100.44
 export EQ_KEEPOUT         = 15.0
 
 export PRE_FLOORPLAN_TCL  = $(EQ_HOOKS)/outline.tcl

@@ -25,14 +25,11 @@ set target_utilization 0.54
 set target_aspect      1.4
 set target_keepout     15.0
 
-# The frozen outline was sized from the netlist at RTL freeze. A netlist that
-# grows by more than a point of utilization eats the placement margin below
-# the ceiling. Synthesis alone moves the figure down by two points: the reset
-# handshake change after the freeze touched two small units, yet the whole
-# netlist came out 3.9% smaller, the squarers too. Three points below the
-# target are allowed for that, and more means the outline is oversized.
+# The frozen outline is sized from the netlist at 54%. A netlist that grows
+# by more than a point eats the placement margin below the ceiling, and one
+# that shrinks by more than a point leaves the outline oversized.
 set utilization_above 0.01
-set utilization_below 0.03
+set utilization_below 0.01
 set aspect_slack      0.03
 
 # Scan flops, port buffers and timing repair add to the cells after the

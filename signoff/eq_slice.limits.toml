@@ -77,8 +77,9 @@ min = 2.0
 figure = "bench_symbols_per_cycle_10g"
 min = 1.0
 
-# Outline at RTL freeze: 144.18 x 103.68 um die from 54% starting utilization
+# Outline of release 1.1: 54% starting utilization of the 1.0 netlist
+# (7,482 um2 of cells and memories) at 1.4:1 gives about 14,380 um2 of die
 [[goal]]
 figure = "die_area_um2"
-min = 14940
-max = 14950
+min = 13800
+max = 14500
