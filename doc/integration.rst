@@ -12,18 +12,18 @@ eq_slice integration notes
 The eq_slice block is a flat ASAP7 hard macro. Signals are routed on M1 to
 M7, and M8 and M9 carry only power. The signal pins lie on M4 on the east
 and west edges and on M5 on the north and south edges, and the supply pins
-are straps on M9. The outline is frozen, and the other figures in this
-document are those of run R12, the make signoff of release 1.0, whose
-database is identical to that of run R11.
+are straps on M9. The outline is that of release 1.1, and the other figures
+in this document are those of run R15, the make signoff of release 1.1,
+whose database is identical to that of run R14.
 
 =================  ==========================================================
 Item               Value
 =================  ==========================================================
-Die                144.18 x 103.68 um, origin at the lower left
-Core               142.02 x 101.52 um, 1.08 um margin on every side
+Die                141.48 x 101.52 um, origin at the lower left
+Core               139.32 x 99.36 um, 1.08 um margin on every side
 Keep-out           15 x 15 um at the northeast corner of the die
 Memories           fakeram7_128x64, 3 x fakeram7_64x21
-Cells              58,157 placed, tap, filler and decap cells excluded
+Cells              58,074 placed, tap, filler and decap cells excluded
 Supplies           VDD and VSS, straps on M9
 Clocks             clk 800 MHz, hclk 250 MHz, asynchronous
 =================  ==========================================================
@@ -68,8 +68,8 @@ scan_en, test_mode                 south   none             held by mode
 3 Keep-out
 ==========
 
-The 15 x 15 um square at the northeast corner of the die, from (129.18,
-88.68) to (144.18, 103.68), holds no cells of the block and no block wiring
+The 15 x 15 um square at the northeast corner of the die, from (126.48,
+86.52) to (141.48, 101.52), holds no cells of the block and no block wiring
 on M1 to M3. It is left for the process and voltage monitor that the chip
 places in every slice group. The monitor may place cells there and route on
 M1 to M3, and it is reached from the north or east edge of the die, since
@@ -89,10 +89,10 @@ height of the core.
 The block expects its supply from bumps above it: 16 um pads on a 21.6 um
 checkerboard of VDD and VSS, with rows at multiples of 21.6 um from the
 lower edge of the die and the VDD pads centred on the block's VDD straps, the
-westmost of which lies 10.75 um from the west edge. Slices placed at
+westmost of which is centred 8.05 um from the west edge. Slices placed at
 multiples of 21.6 um in both directions all see the same pads. The block's
-static drop was judged with exactly these feed points. It is 11.7 mV (1.86%)
-at the slow corner with 19.60 mW of power, against a budget of 3% of 0.63 V,
+static drop was judged with exactly these feed points. It is 11.4 mV (1.81%)
+at the slow corner with 19.61 mW of power, against a budget of 3% of 0.63 V,
 which is 18.9 mV on each rail inside the block. The drop in the chip's bumps,
 package and upper grid comes on top of it, so the chip's own budget must
 leave that share to the block.
@@ -119,8 +119,8 @@ the block's pins with these delays.
 ======  =======  ==================  =========  ======
 Clock   Sinks    Insertion (ps)      Mean (ps)  Skew
 ======  =======  ==================  =========  ======
-clk     3,290    227.3 to 292.4      267.2      65.2 ps
-hclk    109      89.5 to 93.5        91.1       4.1 ps
+clk     3,290    224.5 to 286.1      264.9      61.6 ps
+hclk    109      92.8 to 98.2        95.0       5.4 ps
 ======  =======  ==================  =========  ======
 
 Scan shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode``
@@ -163,7 +163,7 @@ every core flop to one ``clk`` period, and the timing of ``rst_n`` against
 
 The flow swaps every flop but the two of the core reset synchronizer for a
 scan flop and stitches the chains by location. No chain mixes clocks. The
-chains are shown in the following table (``make scan-shift``, run R12).
+chains are shown in the following table (``make scan-shift``, run R15).
 
 =====  ======  ===========  ============  =====  ==========
 Chain  Clock   Input        Output        Flops  Data
@@ -250,8 +250,8 @@ apply to those. The chip must time the models with propagated clocks, since
 with ideal clocks the block's clock latency is subtracted from every arc.
 Each output has one clock-to-output arc, taken from the late paths, so the
 early arrival at ``dec_*`` is later in the model than in the block, by up to
-16 ps at SS and 7 ps at FF on the database of run R12, while setup, hold and
-the late clock-to-output agree with flat timing within 2.4 ps. The chip's hold
+16 ps at SS and 8 ps at FF on the database of run R15, while setup, hold and
+the late clock-to-output agree with flat timing within 1.5 ps. The chip's hold
 checks on registers that capture ``dec_*`` must keep that margin.
 
 The memories have typical views only. Every figure of a path that starts or

@@ -513,24 +513,26 @@ slack at placement with LVT and RVT, so no SLVT is spent yet.
 8.1 RTL freeze
 --------------
 
-The RTL was frozen at commit 9e0b816 with the outline of section 6.1, which
-has joined the specification's limits as a goal on the die area. After the
+The RTL was frozen at commit 9e0b816 with the outline of release 1.0, which
+joined the specification's limits as a goal on the die area. After the
 freeze an RTL change needs a reason from a report, a review or a failing
 test, and comes with a run record. One such change has been made, to the
-reset handshake for design review F-1, and the outline stays frozen. The
-figures are shown in the following table.
+reset handshake for design review F-1. Release 1.1 keeps that RTL and
+replaces the outline by the one of section 6.1, and the goal on the die area
+was replaced with it. The figures of each release are shown in the
+following table.
 
-==============  ==================================================
-Item            Value
-==============  ==================================================
-RTL at freeze   commit 9e0b816
-RTL now         commit 351815d, reset handshake (F-1), run R11
-Release 1.0     commit 4c09daf, run R12
-Die             144.18 x 103.68 um
-Core            142.02 x 101.52 um
-Die area        14,949 um2
-FFE_TAPS        7
-==============  ==================================================
+==============  ==========================  ==========================
+Item            Release 1.0                 Release 1.1
+==============  ==========================  ==========================
+RTL             commit 351815d, run R11     commit 351815d
+Release commit  4c09daf, run R12            51cf6a9, run R15
+Die             144.18 x 103.68 um          141.48 x 101.52 um
+Core            142.02 x 101.52 um          139.32 x 99.36 um
+Die area        14,949 um2                  14,363 um2
+Utilization     51.9%                       54.1%
+FFE_TAPS        7                           7
+==============  ==========================  ==========================
 
 9 Verification
 ==============

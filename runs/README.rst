@@ -30,4 +30,5 @@ R10  7c856a7  7         make signoff   +92.6   0       +14.3    0         0    7
 R11  9aba208  7         make signoff   +50.8   0       +15.7    0         0    7,152     58,157
 R12  4c09daf  7         make signoff   +50.8   0       +15.7    0         0    7,152     58,157
 R13  80a6cc3  7         make signoff   +50.8   0       +15.7    0         0    7,152     58,157
+R14  24b5899  7         sign-off       +13.3   0       +13.9    0         0    7,144     58,074
 ===  =======  ========  =============  ======  ======  =======  ========  ===  ========  ======
