@@ -28,7 +28,8 @@ release 1.0, and the core is 139.32 x 99.36 um (specification section 6.1).
 The floorplan check holds the utilization to one point either side of 54%.
 
 Release 1.1 rests on run R15, one `make signoff` from a clean checkout of
-commit 51cf6a9 on an empty build folder, which ended with SIGNOFF PASS from
+commit 51cf6a9 on an empty build folder, which took 146 minutes and ended
+with a final database byte-identical to that of run R14 and SIGNOFF PASS from
 both the full and the `--release` sign-off run, with every own check
 passing. The commits after 51cf6a9 up to the tag change only `README.md`,
 `doc/` and `runs/`, which no step of the build reads. The hand-off views,
