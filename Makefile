@@ -9,6 +9,8 @@ SIGNOFF    := signoff
 CONFIG     := signoff/eq_slice.toml
 RTL        := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', '@') for a in json.load(open('design.json'))['bench']['plusargs']))")
+# Runs that name no period take the first clock's, added last as sign-off does
+BENCH_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 
 .PHONY: all ci ci-flow signoff feed-points feed-points-check model cases-check bench signoff-ci early views-keep pin-table doc-image clean
 
@@ -42,7 +44,7 @@ $(BUILD)/bench/Veq_slice_tb: $(RTL) sim/*.sv tb/*.sv
 bench: $(BUILD)/bench/Veq_slice_tb
 	@set -o pipefail; for run in $(BENCH_RUNS); do \
 	  echo "== $$run"; \
-	  $(BUILD)/bench/Veq_slice_tb $$(echo $$run | tr '@' ' ') +period_ns=1.25 > $(BUILD)/bench/run.log 2>&1; \
+	  $(BUILD)/bench/Veq_slice_tb $$(echo $$run | tr '@' ' ') +period_ns=$(BENCH_PERIOD) > $(BUILD)/bench/run.log 2>&1; \
 	  grep -E '^(FIGURE|BENCH)' $(BUILD)/bench/run.log; \
 	  grep -q '^BENCH PASS' $(BUILD)/bench/run.log || { echo "bench: FAIL: $$run"; exit 1; }; \
 	done

@@ -8,10 +8,11 @@ cells = 100000                     # ceiling: twice the planned 50,000 placed ce
 ir_drop_pct = 3
 
 # Clocks by mode
+# Release 2.0 speed grade: clk at 1.0 GHz (the 800 MHz grade is 1.25 ns)
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.25
+period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -65,8 +66,9 @@ top_supply_layer = "M9"
 
 [power]
 corner = "SS"
-macro_mw.fakeram7_128x64 = 1.5
-macro_mw.fakeram7_64x21 = 0.6
+# Stated figures at 800 MHz (1.5 and 0.6 mW), scaled by 1.25 to 1.0 GHz
+macro_mw.fakeram7_128x64 = 1.875
+macro_mw.fakeram7_64x21 = 0.75
 
 # Throughput, from the bench's FIGURE lines
 [[goal]]
@@ -77,9 +79,10 @@ min = 2.0
 figure = "bench_symbols_per_cycle_10g"
 min = 1.0
 
-# Outline of release 1.1: 54% starting utilization of the 1.0 netlist
-# (7,482 um2 of cells and memories) at 1.4:1 gives about 14,380 um2 of die
+# Outline at 54% starting utilization and 1.4:1: release 1.1 gives 14,363 um2
+# of die; the 2.0 netlist may grow by its pipeline registers and repair,
+# up to about 10%, and its outline is derived from it at 54%
 [[goal]]
 figure = "die_area_um2"
 min = 13800
-max = 14500
+max = 15800
