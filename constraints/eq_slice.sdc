@@ -14,8 +14,8 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 switch -- $sdc_mode {
-  func    { set clk_period 1250.0  ; set hclk_period 4000.0 }
-  flow    { set clk_period 1250.0  ; set hclk_period 4000.0 }
+  func    { set clk_period 1000.0  ; set hclk_period 4000.0 }
+  flow    { set clk_period 1000.0  ; set hclk_period 4000.0 }
   shift   { set clk_period 10000.0 ; set hclk_period 10000.0 }
   default { error "eq_slice.sdc: unknown SIGNOFF_MODE '$sdc_mode'" }
 }

@@ -49,7 +49,7 @@ export ASAP7_USE_VT       = LVT RVT
 # adders go through the Kogge-Stone map and ABC's speed script instead
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
-export ABC_CLOCK_PERIOD_IN_PS  = 1250
+export ABC_CLOCK_PERIOD_IN_PS  = 1000
 
 # Every module stays whole, down to the smallest, so cells keep their unit's
 # name for the floorplan and equal registers of two units are not merged
