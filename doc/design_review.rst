@@ -19,7 +19,9 @@ sections of the plan were reviewed twice before the RTL changed, each time by
 a reviewer who had only the requirements and those sections, which added the
 cases R3-1 to R3-7 and R4-1 to R4-4. The outline of release 1.1 changed the
 floorplan sections, which were reviewed in the same way before the flow ran
-on it, and this added the cases R5-1 to R5-3. The last column names the testbench case
+on it, and this added the cases R5-1 to R5-3. The plan of release 2.0 (the
+1.0 GHz grade, specification sections 2 to 4 and 7) was reviewed in the
+same way before its RTL changed, which added the cases R6-1 to R6-6. The last column names the testbench case
 or run, model check or flow run that covers the fault. Cases and runs are
 named as in their ``+test`` argument, where one run can hold several cases
 (``abort-runctl``, for example).
@@ -317,6 +319,66 @@ table.
      - low
      - Both figures corrected: 2,580 sites, 586 um2.
      - ``make floorplan-check`` on the placed database of R14 and R15.
+   * - R6-1
+     - The trial at 1.0 ns (run R16) leaves the state metric paths from the
+       block-start bit and the front end products at +3.6 ps at global
+       route, and release 1.1 lost 8 ps from global route to sign-off, so
+       both would land near -4 ps. SLVT offered to a repair that fixes only
+       failing paths would not reach them, because they pass after the tree.
+     - high
+     - The repair after the clock tree aims 15 ps beyond the limit with SLVT
+       released, so the paths within that of the limit get faster cells
+       before routing (specification 2.3). The ECO stage also has SLVT. No
+       stage is added, and the loop itself is unchanged.
+     - ``scripts/report_classes.tcl`` at global route of the 2.0 flow run,
+       and sign-off's slack check with the loop's slack and Vt mix from
+       ``scripts/report_loop.tcl``.
+   * - R6-2
+     - The fix table said that phase passes the port and beat registers
+       before the memory, which read as a register that the samples lack:
+       a phase step would then meet the sample of the beat before.
+     - low
+     - The row now states that phase and the samples share both registers,
+       as in release 1.1, and that no change is made, since the trial shows
+       no port endpoint within 50 ps.
+     - The stress runs, which change the phase on every beat, at 1.0 and
+       1.25 ns.
+   * - R6-3
+     - With the framing on CTRL directly, a start in the cycle after run
+       seemed to open a block whose first outputs meet the FFE before the
+       tap load ends.
+     - low
+     - None needed in the RTL: a block opens only after the tap load has
+       ended. Section 2.1 now says so beside the mode sources.
+     - ``abort-runctl``, which sends starts inside and after the load
+       window.
+   * - R6-4
+     - The changed sections did not define stopped, so a CTRL write that
+       clears run and changes the mode inside the last block seemed to
+       switch the registered copies while the block drains.
+     - low
+     - None needed in the RTL: such a write gets ERROR while busy. Section
+       2.1 now defines stopped as STATUS.busy = 0 and states the ERROR.
+     - ``modechange-payload10g``, whose CTRL writes that change the mode or
+       the profile while busy get ERROR, and ``busy_drain``, which writes
+       BM_SHIFT while the last beat drains.
+   * - R6-5
+     - The traceback window was shown for P of 8 and 16 without the range of
+       P or the delay of the survivor write, and at P = 23 the reads would
+       start 17 cycles after step 63.
+     - low
+     - Section 2.3 gives the range (8 to 16, ERROR outside) and the write in
+       the cycle after the step, which keeps the reads within the bound.
+     - ``modechange-payload10g`` with P of 14 and 9, and ``regs`` with
+       PAYLOAD values outside the range.
+   * - R6-6
+     - The mode source was not given for every unit, and the configuration
+       class was judged by its worst path alone.
+     - low
+     - Section 2.1 has a table of the mode source of each unit. The figures
+       of the class after the fix are in the record of the 2.0 flow run.
+     - ``scripts/report_classes.tcl`` at placement and global route of the
+       2.0 flow run.
 
 3 Cases that held
 =================
@@ -337,3 +399,14 @@ between the survivor memories and of 2.17 um below the keep-out; the M7 and
 M9 straps over the survivor memories; the same bump columns on both dies;
 the state metric cluster 2.7 um nearer the branch metric unit; and a routed
 density near 55% of the free area, against the placed ceiling of 65%.
+
+For the plan of release 2.0 the following held: a gap at each registered
+select, which carries no data; 10G with a gap on the odd cycle, since the
+steps pair FFE outputs and not cycles; back-to-back 50G blocks against the
+survivor banks for P from 8 to 16; a write of the mode, the levels,
+BM_SHIFT or PAYLOAD while stopped and then run, and one CTRL write that sets
+run and changes the mode, with the copies settled from the cycle after the
+write; a core reset, after which the copies hold their reset values; run
+cleared and rst_n asserted in mid-block, on the survivor side; the payload
+spans of section 3; the metric spread; the latency of 75 cycles; and the
+budgets of 520, 420, 520, 1970 and 970 ps.

@@ -9,7 +9,7 @@ eq_slice interface
 1 Overview
 ==========
 
-The eq_slice block takes a stream of sample beats on the 800 MHz core clock
+The eq_slice block takes a stream of sample beats on the 1.0 GHz core clock
 ``clk`` and returns the detected symbols of each 128-symbol block as 48 beats
 of two bits. Configuration and status are reached through a 32-bit AHB-Lite
 slave on the 250 MHz fabric clock ``hclk``. The two clocks are asynchronous.
@@ -25,7 +25,7 @@ register at the port, and every output comes straight from a register.
 =================  ====  =====  ========  ==========================================
 Port               Dir   Width  Clock     Function
 =================  ====  =====  ========  ==========================================
-clk                in    1                core clock, 800 MHz
+clk                in    1                core clock, 1.0 GHz
 rst_n              in    1      async     core reset, active low
 hclk               in    1                fabric clock, 250 MHz
 hresetn            in    1      hclk      fabric reset, active low
@@ -389,7 +389,8 @@ each clock, with both clocks running. They may be released in either order.
 
 The reset handshake of section 8.2 relies on ``clk`` running at least three
 times as fast as ``hclk`` whenever either reset can be asserted, which the
-800 and 250 MHz clocks meet with a ratio of 3.2. A slower core clock, a
+1.0 GHz and 250 MHz clocks meet with a ratio of 4, and the 800 MHz grade
+of releases 1.0 and 1.1 with a ratio of 3.2. A slower core clock, a
 bypassed core PLL for example, must be held with both domains in reset.
 
 8.6 Test mode

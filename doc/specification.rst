@@ -16,15 +16,18 @@ block to one slice. Blocks that reach one slice are unrelated pieces of the
 line, so every block is processed from a cleared state, and its decisions
 depend only on its own samples, its phases and the configuration.
 
-On each cycle of the 800 MHz core clock the slice takes two 8-bit samples and
+On each cycle of the 1.0 GHz core clock the slice takes two 8-bit samples and
 a 6-bit sampling phase. A polyphase front end interpolates the samples to the
 phase, a folded FFE equalizes them, and an 8-state MLSE detector decides two
 symbols in each radix-4 step. Decisions are traced back per block and leave on
 the east edge as two bits a cycle with a block tag. Configuration is written
 over a 32-bit AHB-Lite slave on the 250 MHz fabric clock.
 
-The block is hardened flat in the ASAP7 kit at 800 MHz with about 50,000
-placed cells and four SRAM macros. The ports, framing, arithmetic and
+The block is hardened flat in the ASAP7 kit with about 50,000 placed cells
+and four SRAM macros. Release 2.0 is the 1.0 GHz speed grade of the block,
+and it meets every target of the 800 MHz grade of releases 1.0 and 1.1 as
+well, because every budget is absolute and hold does not depend on the
+period. The ports, framing, arithmetic and
 registers are specified in the eq_slice interface document, which is the
 reference for verification. This document gives the plan behind it: the
 units, their sizes and latencies, the clocks and resets, the floorplan and
@@ -74,8 +77,8 @@ cycles after its last beat.
 ------------
 
 Each stage holds one multiplier, one adder tree level or one compare, which
-fits the 1.25 ns period at the slow corner with the LVT and RVT cells. The
-depth of each unit is shown in the following table, in ``clk`` cycles.
+fits the 1.0 ns period at the slow corner (section 2.3). The depth of each
+unit is shown in the following table, in ``clk`` cycles.
 
 =============  ================================  ======
 Unit           From, to                          Cycles
@@ -94,6 +97,34 @@ beat in both modes, as measured by the testbench. The traceback starts its
 reads P - 6 cycles after step 63, so that the read of step P, and with it the
 first decision, falls at the same cycle for every P.
 
+The mode bit, the level table, BM_SHIFT and PAYLOAD change only while the
+slice is stopped, that is while STATUS.busy is 0. A write that would change
+one of them while busy gets ERROR and has no effect, and a PAYLOAD write
+outside 8 to 16 gets ERROR too. The units therefore take them in registered
+form. The core registers hold the levels, the shift and P of the current
+mode in registers that load every cycle, and the branch metric unit and the
+FFE's data path each hold a copy of the mode bit. Each of these follows a
+register write one cycle later and equals its reset value one cycle into a
+core reset. The source of the mode bit in each unit is shown in the
+following table.
+
+=============  ===============================================================
+Unit           Mode bit and selected settings
+=============  ===============================================================
+framing        CTRL.mode, for the length of a block
+fe_interp      CTRL.mode, for the coefficient address, the clock gate of the
+               even set and the output select
+ffe            CTRL.mode and CTRL.profile in the tap loader, which reads the
+               tap memory in the cycle after the write of run; the registered
+               copy in the delay line and the fold
+bmu            the registered copy, the registered levels and BM_SHIFT
+traceback      the registered P
+=============  ===============================================================
+
+A block opens only after the tap load has ended, so its first beat reaches
+the FFE with every tap in place, and the registered copies are settled from
+the cycle after the write of run.
+
 2.2 Configuration access
 ------------------------
 
@@ -103,6 +134,82 @@ and back. STATUS answers with no wait state, and an error decided on the
 fabric side takes the two cycles of the ERROR response. STATUS.busy falls four
 ``clk`` cycles after the last decision beat. The tap load takes T + 1 = 8
 cycles.
+
+2.3 Speed grade of release 2.0
+------------------------------
+
+The changes for the 1.0 ns period follow a trial of the release 1.1 RTL at
+that period, synthesized, placed and routed globally with scan, the clock
+gates, 5% OCV and 30 ps of setup uncertainty (run R16). Its setup endpoints
+at the slow corner are counted by path class in the following table, at
+placement with ideal clocks and at global route with the built tree and the
+flow's timing repair. A class that has no endpoint within 100 ps at
+placement and within 50 ps at global route is left out.
+
+====================  ===============  ===============  ============================
+Class                 Placement,       Global route,    Worst path
+                      below 0 / 100    below 0 / 50
+====================  ===============  ===============  ============================
+Configuration decode  18 / 287         0 / 208          CTRL.mode through the
+                                                        BM_SHIFT select into a
+                                                        branch metric, -22.9 ps
+                                                        placed, +4.6 ps routed
+State metric          0 / 80           0 / 76           block-start bit into the
+                                                        metric clear, +18.5 ps
+                                                        placed, +3.6 ps routed
+ACS decision          0 / 15           0 / 13           block-start bit into a
+                                                        decision, +46.4 ps placed,
+                                                        +20.7 ps routed
+Multiplier            0 / 10           0 / 30           front end sample into a
+                                                        product, +78.0 ps placed,
+                                                        +3.6 ps routed
+Memory read, port,    0 / 0            0 / 0
+adder tree
+====================  ===============  ===============  ============================
+
+Every class closes at global route, but the first three with less margin
+than the router and the clock tree take at the 1.25 ns period (8 ps from
+global route to sign-off in run R14). The fix for each class is shown in the
+following table.
+
+====================  =========================================================
+Class                 Fix
+====================  =========================================================
+Configuration decode  the levels, BM_SHIFT and P of the current mode are
+                      registered in their selected form, and the branch metric
+                      unit and the FFE's data path take the mode bit from a
+                      register of their own (section 2.1)
+State metric and ACS  no change to the loop; the timing repair may use SLVT
+decision              on the loop and on the fan-out of the block-start bit
+Multiplier            no added stage; the timing repair may use SLVT on the
+                      products of the front end
+Phase port            none needed: as in release 1.1, phase is registered at
+                      the port together with the samples, and the beat
+                      register holds both before the phase addresses the
+                      coefficient memory, so the 420 ps left inside the block
+                      reach the port register alone
+====================  =========================================================
+
+No stage is added to the data path, because no multiplier, adder tree or
+memory read misses the period at either stage of the trial. The latencies of
+section 2.1 therefore hold for release 2.0 unchanged: the first decision beat
+of a block leaves 75 cycles after its last beat in both modes and for every
+P. The survivor bank timing of section 4.3 is unchanged too. At 50G with
+back-to-back blocks the traceback of block k starts its reads P - 6 cycles
+after step 63, which is 2 cycles at P = 8 and 10 cycles at P = 16, the
+largest P that PAYLOAD accepts. The decisions of a step are written in the
+cycle after the step, so the reads start within 16 cycles of the bank's
+last write and below the bound of 2 + 2P cycles of section 4.3, and they
+cover 64 - P steps, at most 56.
+
+Synthesis maps to LVT and RVT cells only, as in release 1.1. SLVT cells are
+offered to the timing repair after the clock tree and to the ECO stage,
+which swap them in on the paths that miss. The repair after the tree aims
+15 ps beyond the limit, which covers the 8 ps lost from global route to
+sign-off in run R14, so that the state metric and multiplier paths that the
+trial leaves within 4 ps of the limit get their SLVT cells before routing.
+The share of SLVT is held to 28% of the cells and reported with the loop's
+Vt mix.
 
 3 Payload window
 ================
@@ -145,9 +252,11 @@ renormalized.
 The state metric loop closes in one cycle with no timing exception: from the
 metric register through a 10-bit add, a four-way modulo compare and the
 select back to the register. Its adders and comparators are parallel-prefix
-structures. The budget at the slow corner is 1250 ps less 30 ps of
+structures. The budget at the slow corner is 1000 ps less 30 ps of
 uncertainty, the register's clock-to-output and setup time, with 5% derate on
-every cell and net of the loop.
+every cell and net of the loop. The metrics read as zero at the first step of
+a block, so the block-start bit of the branch metric stage reaches every
+metric input of the adders.
 
 4.3 Survivor banks
 ------------------
@@ -171,7 +280,7 @@ there are no generated clocks. The two modes are shown in the following table.
 ======  ==========================  ========  ========
 Mode    Case analysis               clk       hclk
 ======  ==========================  ========  ========
-func    scan_en = 0, test_mode = 0  1.25 ns   4.0 ns
+func    scan_en = 0, test_mode = 0  1.0 ns    4.0 ns
 shift   scan_en = 1, test_mode = 1  10 ns     10 ns
 ======  ==========================  ========  ========
 
@@ -211,7 +320,7 @@ fabric reset it still holds samples taken before the core saw armed fall. The
 fabric side therefore arms only on a flag read as 0 from the fourth ``hclk``
 edge after ``hresetn`` rises. The core lowers its flag within four ``clk``
 edges of armed falling, which is within two ``hclk`` cycles while ``clk`` runs
-at least three times as fast as ``hclk`` (3.2 times at 800 and 250 MHz), so
+at least three times as fast as ``hclk`` (4 times at 1.0 GHz and 250 MHz), so
 that read comes from a sample taken after the core lowered the flag.
 
 The registers of the flag handshake are listed in the following table. The
@@ -413,8 +522,7 @@ registers of the same clock and keep positive slack.
 
 Insertion delay must stay below 450 ps and skew below 150 ps between the
 registers of one clock at the slow corner. The skew limit holds the tree to
-12% of the 1250 ps period, well inside the 360 ps that the state metric loop
-keeps at placement. ``scripts/report_clocks.tcl`` measures both on the final
+15% of the 1000 ps period. ``scripts/report_clocks.tcl`` measures both on the final
 database with its parasitics.
 
 7 Timing budgets
@@ -430,11 +538,11 @@ following table.
 ==========================  ======================  ===========================
 Path                        Outside                 Inside
 ==========================  ======================  ===========================
-smp_* to first flop         450 ps                  1250 - 450 - 30 = 770 ps
-phase to first flop         550 ps                  1250 - 550 - 30 = 670 ps
-last flop to dec_*          450 ps                  1250 - 450 - 30 = 770 ps
+smp_* to first flop         450 ps                  1000 - 450 - 30 = 520 ps
+phase to first flop         550 ps                  1000 - 550 - 30 = 420 ps
+last flop to dec_*          450 ps                  1000 - 450 - 30 = 520 ps
 ahb_* and hresetn           2000 ps each way        4000 - 2000 - 30 = 1970 ps
-State metric loop           none                    1220 ps less the flop
+State metric loop           none                    970 ps less the flop
 Coefficient memory read     none                    218 ps typical, registered
 ==========================  ======================  ===========================
 

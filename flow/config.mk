@@ -37,9 +37,10 @@ export CORNER             = WC
 export CORNERS            = slow fast
 export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-# SLVT is held to 28% of the cells, and synthesis with it took 42%. It is
-# left out, so that LVT and RVT cells carry the design.
-export ASAP7_USE_VT       = LVT RVT
+# SLVT is held to 28% of the cells, and synthesis with it took 42%. Its
+# libraries are loaded, but it stays a don't-use cell except in the timing
+# repairs (orfs.mk), so that LVT and RVT cells carry the design.
+export ASAP7_USE_VT       = LVT RVT SLVT
 
 # ===========================================================================
 # Synthesis

@@ -72,7 +72,14 @@ sta::clear_sta
 read_sdc $::env(EQ_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# SLVT serves only the paths that miss after the tree. The repair aims
+# 15 ps beyond the limit, which covers the 8 ps that release 1.1 lost from
+# global route to sign-off, so that the paths within that of the limit get
+# their SLVT cells before routing.
+set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+unset_dont_use $slvt_cells
+repair_timing_helper -setup_margin 15
+set_dont_use $slvt_cells
 
 set result [catch { detailed_placement } message]
 if {$result != 0} {

@@ -145,6 +145,7 @@ global_route -start_incremental
 # endpoint that estimate gave 4 ps more hold slack than the routed result.
 set repair_guard 5.0
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup_margin $repair_guard -hold_margin [expr {$hold_margin + $repair_guard}] -verbose
 
 # ===========================================================================
