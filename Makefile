@@ -131,7 +131,7 @@ clean:
 
 # The abstract and the timing models of the last make views. Sign-off's
 # rebuilt check compares them with the ones that each run builds.
-KEPT_VIEWS = eq_slice.lef eq_slice_ss.lib eq_slice_ff.lib
+KEPT_VIEWS = eq_slice.lef eq_slice_ss.lib eq_slice_ss_early.lib eq_slice_ff.lib eq_slice_ff_early.lib
 
 views-keep:
 	mkdir -p views

@@ -109,8 +109,8 @@ VIEWS_GDS    ?= $(VIEWS_SOURCE)/6_final.gds
 VIEWS_SPEF   ?= $(VIEWS_SOURCE)/6_final.spef
 VIEWS_SDC    ?= $(FLOW_ROOT)/constraints/eq_slice.sdc
 VIEWS_FILES   = eq_slice.gds eq_slice.lef eq_slice.v eq_slice.pg.v \
-                eq_slice_ss.lib eq_slice_ff.lib eq_slice_ss.spef eq_slice_ff.spef \
-                eq_slice_func.sdc eq_slice_shift.sdc
+                eq_slice_ss.lib eq_slice_ss_early.lib eq_slice_ff.lib eq_slice_ff_early.lib \
+                eq_slice_ss.spef eq_slice_ff.spef eq_slice_func.sdc eq_slice_shift.sdc
 
 # Corner libraries and other values as the flow's settings give them
 flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
@@ -120,8 +120,10 @@ VIEWS_SESSION = EQ_DB=$(VIEWS_DB) EQ_SPEF=$(VIEWS_SPEF) EQ_SDC=$(VIEWS_SDC) EQ_V
 
 # Each timing model is written in a session with only its own corner loaded.
 # With both corners in one session, the fast model took the slow corner's
-# clock-to-output delays. The constraints of each mode are written as read
-# on the layout at the slow corner, as in sign-off.
+# clock-to-output delays. The same session writes the early model of its
+# corner, since write_timing_model gives the late clock-to-output only. The
+# constraints of each mode are written as read on the layout at the slow
+# corner, as in sign-off.
 #
 # ASAP7 has one set of extraction rules, so the SS and FF parasitics are the
 # same extraction, written under both corner names.

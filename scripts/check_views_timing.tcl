@@ -37,12 +37,13 @@ set port_groups {
   dec   {dec_valid dec_bits[*] dec_first dec_last dec_tag[*]}
 }
 
-# Models and flat timing may differ by 5 ps at most. Both are timed by the
-# same engine on the same netlist and parasitics, so a sound model differs
-# only by the interpolation of its load tables (under 2 ps). The faults met
-# before were 13 ps and more (old port load, another corner's latency, the
-# clock port's driver), and 5 ps stays under the 8 ps hold uncertainty.
-set bound_ps 5.0
+# Models and flat timing may differ by 2 ps at most, in setup, hold, and
+# early and late clock-to-output. Both are timed by the same engine on the
+# same netlist and parasitics, so a sound model differs only by the
+# interpolation of its load tables. The faults met before were 8 ps and
+# more (old port load, another corner's latency, the clock port's driver,
+# the late arc taken for the early one).
+set bound_ps 2.0
 
 # ===========================================================================
 # Port timing
@@ -107,7 +108,49 @@ sta::redirect_file_begin $log
 
 if {[catch {
   if {$step eq "model"} {
-    read_liberty $views/eq_slice_$corner.lib
+    # The late model times the max paths and the early one the min paths,
+    # as the chip reads them
+    foreach {file delay} [list $views/eq_slice_$corner.lib max $views/eq_slice_${corner}_early.lib min] {
+      if {![file readable $file]} {
+        error "[file tail $file] is missing"
+      }
+      read_liberty -$delay $file
+    }
+
+    # Arcs of every compared port, in both models
+    foreach library [list eq_slice_$corner eq_slice_${corner}_early] {
+      set cell [get_lib_cells -quiet $library/eq_slice]
+      if {[llength $cell] != 1} {
+        error "$library holds no eq_slice cell"
+      }
+      set arcs [dict create]
+      foreach arc_set [$cell timing_arc_sets] {
+        set from [$arc_set from]
+        if {$from ne "NULL" && [$from name] eq "clk"} {
+          foreach arc [$arc_set timing_arcs] {
+            dict set arcs [list [[$arc_set to] name] [$arc_set role] [$arc to_edge_name]] 1
+          }
+        }
+      }
+      dict for {group patterns} $port_groups {
+        set roles [expr {$group eq "dec" ? {{Reg Clk to Q}} : {setup hold}}]
+        foreach pattern $patterns {
+          set ports [$cell find_liberty_ports_matching $pattern 0 0]
+          if {[llength $ports] == 0} {
+            error "$library has no port $pattern"
+          }
+          foreach port $ports {
+            foreach role $roles {
+              foreach edge {rise fall} {
+                if {![dict exists $arcs [list [$port name] $role $edge]]} {
+                  error "$library has no $role arc from clk to [$port name] $edge"
+                }
+              }
+            }
+          }
+        }
+      }
+    }
 
     # The model is placed in a wrapper with the netlist's ports, as the
     # chip would place it
@@ -146,13 +189,18 @@ if {[catch {
     }
     set_propagated_clock [all_clocks]
     set sdc [open $views/eq_slice_func.sdc]
+    set taken {}
     foreach line [split [read $sdc] "\n"] {
       if {[regexp {^set_load -pin_load [0-9.]+ \[get_ports \{[^\}]+\}\]$} $line] ||
           [regexp {^set_timing_derate -(early|late) [0-9.]+$} $line]} {
         eval $line
+        lappend taken [lindex [split $line] 0]
       }
     }
     close $sdc
+    if {[llength [lsearch -all $taken set_load]] == 0 || [llength [lsearch -all $taken set_timing_derate]] < 2} {
+      error "eq_slice_func.sdc gives no port loads or no early and late derates"
+    }
     set inputs  [get_ports [concat [dict get $port_groups smp] [dict get $port_groups phase]]]
     set outputs [get_ports [dict get $port_groups dec]]
     set_input_delay  0 -clock clk $inputs
@@ -285,9 +333,6 @@ if {$step eq "flat"} {
   exit 0
 }
 
-# The model has one clock-to-output arc, timed on the late paths, so at the
-# chip its early arrival is the late one under the early derate. That
-# difference is printed, and not bounded.
 set flat_timing [dict get $flat_timing timing]
 set failures {}
 puts ""
@@ -309,21 +354,20 @@ dict for {group quantities} $timing {
       if {$largest eq "" || abs($diff) > abs([lindex $largest 1])} {
         set largest [list $port $diff]
       }
-      if {$quantity ne "early" && abs($diff) > $bound_ps} {
+      if {abs($diff) > $bound_ps} {
         lappend failures [format "%s %s %s differs by %.1f ps" $corner $port $quantity $diff]
       }
     }
     set label [dict get {setup setup hold hold late "clock-to-output late" early "clock-to-output early"} $quantity]
-    puts [format "%-6s %-6s %-22s %9.1f %9.1f %9.1f   %.1f (%s)%s" $corner $group $label \
+    puts [format "%-6s %-6s %-22s %9.1f %9.1f %9.1f   %.1f (%s)" $corner $group $label \
       $model_worst $flat_worst [expr {round(10 * ($model_worst - $flat_worst)) / 10.0}] \
-      [expr {round(10 * [lindex $largest 1]) / 10.0}] [lindex $largest 0] \
-      [expr {$quantity eq "early" ? ", not bounded" : ""}]]
+      [expr {round(10 * [lindex $largest 1]) / 10.0}] [lindex $largest 0]]
   }
 }
 puts ""
 
 if {[llength $failures] > 0} {
   puts [join [lrange $failures 0 19] "\n"]
-  fail "$tag: [llength $failures] port timings of eq_slice_$corner.lib differ from flat timing by more than $bound_ps ps"
+  fail "$tag: [llength $failures] port timings of eq_slice_$corner.lib and eq_slice_${corner}_early.lib differ from flat timing by more than $bound_ps ps"
 }
-puts "check_views: $tag: eq_slice_$corner.lib agrees with flat timing within $bound_ps ps in setup, hold and clock-to-output at every compared port"
+puts "check_views: $tag: eq_slice_$corner.lib and eq_slice_${corner}_early.lib agree with flat timing within $bound_ps ps in setup, hold and early and late clock-to-output at every compared port"

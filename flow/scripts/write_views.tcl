@@ -343,4 +343,7 @@ if {$view eq "abstract"} {
   # Worst paths, for the log
   report_checks -path_delay max -group_path_count 1
   report_checks -path_delay min -group_path_count 1
+
+  # Early clock-to-output, which write_timing_model does not write
+  source [file join [file dirname [file normalize [info script]]] write_early_model.tcl]
 }
