@@ -29,6 +29,23 @@ module bmu (
   localparam int SUM_W    = SQ_W + 1;
 
   // -------------------------------------------------------------------------
+  // Mode
+  // -------------------------------------------------------------------------
+
+  // The mode changes only while the slice is stopped, so a copy one cycle
+  // behind CTRL serves the data path and keeps the core registers' fan-out
+  // off the branch metric cycle
+  logic data_mode;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      data_mode <= 1'b0;
+    end else begin
+      data_mode <= mode;
+    end
+  end
+
+  // -------------------------------------------------------------------------
   // Step assembly
   // -------------------------------------------------------------------------
 
@@ -42,8 +59,8 @@ module bmu (
   logic       step_first;
   logic [5:0] step_index;
 
-  assign step_in    = ffe_valid & (~mode | (pair_second & ~ffe_start));
-  assign step_first = mode ? held_start : ffe_start;
+  assign step_in    = ffe_valid & (~data_mode | (pair_second & ~ffe_start));
+  assign step_first = data_mode ? held_start : ffe_start;
   assign step_index = step_first ? 6'd0 : step_count;
 
   always_ff @(posedge clk) begin
@@ -64,8 +81,8 @@ module bmu (
   logic signed [7:0] z_early;
   logic signed [7:0] z_late;
 
-  assign z_early = mode ? held_z : ffe_z0;
-  assign z_late  = mode ? ffe_z0 : ffe_z1;
+  assign z_early = data_mode ? held_z : ffe_z0;
+  assign z_late  = data_mode ? ffe_z0 : ffe_z1;
 
   // error_0[i] = z[2j] - L[i] and error_1[i] = z[2j+1] - L[i]
   logic              error_valid;

@@ -336,11 +336,21 @@ module core_regs
     end
   end
 
-  // Current mode
-  assign levels   = mode ? {level_word[7], level_word[6], level_word[5], level_word[4]}
-                         : {level_word[3], level_word[2], level_word[1], level_word[0]};
-  assign bm_shift = mode ? shift_10g : shift_50g;
-  assign payload  = mode ? payload_10g : payload_50g;
+  // Current mode, registered in its selected form. These registers follow a
+  // write one cycle later, which is safe because they change only while the
+  // slice is stopped, and it takes the mode select off the data path cycles.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      levels   <= '0;
+      bm_shift <= 4'd6;
+      payload  <= 5'(P50_RESET);
+    end else begin
+      levels   <= mode ? {level_word[7], level_word[6], level_word[5], level_word[4]}
+                       : {level_word[3], level_word[2], level_word[1], level_word[0]};
+      bm_shift <= mode ? shift_10g : shift_50g;
+      payload  <= mode ? payload_10g : payload_50g;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Busy

@@ -131,6 +131,19 @@ module ffe (
   // Delay line
   // -------------------------------------------------------------------------
 
+  // The loader above reads the tap memory in the cycle after the write of
+  // run and takes the mode from CTRL. The data path starts at least T + 1
+  // cycles later, so it takes a copy one cycle behind.
+  logic data_mode;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      data_mode <= 1'b0;
+    end else begin
+      data_mode <= mode;
+    end
+  end
+
   // At 50G line_a[t] = y[2k-t] and line_b[t] = y[2k+1-t], one output of T
   // taps each. At 10G line_a[i] = y[k-2i] and line_b[i] = y[k-1-2i] meet the
   // even and odd taps, and the two groups add to one output of 2T taps.
@@ -156,7 +169,7 @@ module ffe (
   always_ff @(posedge clk) begin
     if (fe_valid) begin
       line_a[0] <= fe_y0;
-      if (mode) begin
+      if (data_mode) begin
         for (int i = 1; i < TAPS; i++) begin
           line_a[i] <= fe_start ? '0 : line_b[i-1];
         end
@@ -309,7 +322,7 @@ module ffe (
   logic signed [7:0]         z_b;
 
   // At 10G group b carries the odd taps and joins the sum of group a
-  assign fold_b   = mode ? group_b : '0;
+  assign fold_b   = data_mode ? group_b : '0;
   assign fold_sum = FOLD_W'(group_a) + FOLD_W'(fold_b);
 
   round_sat #(.WIDTH(FOLD_W)) u_round_a (
