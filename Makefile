@@ -12,7 +12,7 @@ BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', '
 # Runs that name no period take the first clock's, added last as sign-off does
 BENCH_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 
-.PHONY: all ci ci-flow signoff feed-points feed-points-check model cases-check bench signoff-ci early views-keep pin-table doc-image clean
+.PHONY: all ci ci-flow signoff feed-points feed-points-check model cases-check bench signoff-ci early views-keep pin-table spare-table doc-image clean
 
 all: ci
 
@@ -140,6 +140,10 @@ views-keep:
 # Pin table of the integration notes, from the kept abstract
 pin-table:
 	$(PYTHON) scripts/pin_table.py --lef views/eq_slice.lef --out doc/integration_pins.rst
+
+# Spare cell list of the integration notes, from the final database
+spare-table:
+	EQ_DB=$(FLOW_FINAL) EQ_OUT=doc/integration_spares.rst openroad -exit -no_init scripts/spare_table.tcl
 
 # ---------------------------------------------------------------------------
 # Layout picture for the README

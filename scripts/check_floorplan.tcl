@@ -144,17 +144,51 @@ if {abs($aspect - $target_aspect) > $aspect_slack} {
   fail [format "outline: aspect %.3f, the target is %.2f" $aspect $target_aspect]
 }
 
+# ===========================================================================
+# Spare cells
+# ===========================================================================
+
+# Spares (spare_cNN_rNN_KIND, ties included) are added after global
+# placement and are part of the starting utilization. A placed database
+# holds about one for every hundred other logic cells. Repair and the
+# clock tree add cells later, so the floor is below one percent.
+set spare_share_floor   0.0075
+set spare_share_ceiling 0.015
+
+set spare_area  0.0
+set spare_count 0
+set spare_kinds [dict create]
+set logic_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^spare_c[0-9]+_r[0-9]+_([a-z0-9]+)$} [$inst getName] -> kind]} {
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    dict incr spare_kinds $kind
+    if {$kind ne "tie"} {
+      incr spare_count
+    }
+  } elseif {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    incr logic_cells
+  }
+}
+
+# ===========================================================================
+# Starting utilization
+# ===========================================================================
+
 # The outline hook records the synthesized cell area in the frozen core
 set property [odb::dbDoubleProperty_find $block eq_synth_cell_area]
 if {$property eq "NULL"} {
   fail "outline: the database carries no synthesized cell area (eq_synth_cell_area)"
 } else {
-  set outline_utilization [expr {[$property getValue] / $core_area}]
-  lappend notes [format "outline: %.1f%% of the frozen core at synthesis, target %.0f%%" \
+  set synth_utilization  [expr {[$property getValue] / $core_area}]
+  set outline_utilization [expr {([$property getValue] + $spare_area) / $core_area}]
+  lappend notes [format "outline: %.1f%% of the frozen core at synthesis, spares add %.1f um2 (%.2f points), %.1f%% with them, target %.0f%%" \
+    [expr {100 * $synth_utilization}] $spare_area [expr {100 * $spare_area / $core_area}] \
     [expr {100 * $outline_utilization}] [expr {100 * $target_utilization}]]
   if {$outline_utilization > $target_utilization + $utilization_above ||
       $outline_utilization < $target_utilization - $utilization_below} {
-    fail [format "outline: %.1f%% of the core at synthesis, the target is %.0f%%, from %.0f%% to %.0f%% allowed" \
+    fail [format "outline: %.1f%% of the core at synthesis with the spares, the target is %.0f%%, from %.0f%% to %.0f%% allowed" \
       [expr {100 * $outline_utilization}] [expr {100 * $target_utilization}] \
       [expr {100 * ($target_utilization - $utilization_below)}] [expr {100 * ($target_utilization + $utilization_above)}]]
   }
@@ -505,6 +539,9 @@ set scan_flops {}
 set stitched 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match SDFH* $master_name]} {
     lappend scan_flops $inst
     if {[[$inst findITerm SI] getNet] ne [[$inst findITerm QN] getNet]} {
@@ -613,6 +650,84 @@ if {[llength $scan_flops] == 0} {
       }
     }
   }
+}
+
+# ===========================================================================
+# Spare cells, as placed
+# ===========================================================================
+
+# A spare is free while none of its outputs has a load. A free spare keeps
+# its inputs on a tie cell, and a free gate and every tie cell stay
+# dont_touch. A spare flop is never dont_touch, so that the tree builder
+# can take its clock pin, and never a scan flop, so that the scan shift
+# check does not count it as left off the chains.
+proc has_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
+        [[$iterm getNet] getITermCount] + [[$iterm getNet] getBTermCount] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {$spare_count == 0} {
+  if {$is_placed} {
+    fail "spares: the placed database holds none"
+  } else {
+    lappend notes "spares: none before placement"
+  }
+} else {
+  set share [expr {double($spare_count) / max(1, $logic_cells)}]
+  set mix [join [lmap kind [lsort [dict keys $spare_kinds]] { list $kind [dict get $spare_kinds $kind] }] ", "]
+  lappend notes [format "spares: %d cells, %.2f%% of %d other logic cells (%s)" \
+    $spare_count [expr {100 * $share}] $logic_cells $mix]
+  if {$share < $spare_share_floor || $share > $spare_share_ceiling} {
+    fail [format "spares: %d cells are %.2f%% of the logic cells, from %.2f%% to %.1f%% allowed" \
+      $spare_count [expr {100 * $share}] [expr {100 * $spare_share_floor}] [expr {100 * $spare_share_ceiling}]]
+  }
+  set used 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    set name   [$inst getName]
+    set master [$inst getMaster]
+    set is_flop [$master isSequential]
+    if {$is_flop && [$inst isDoNotTouch]} {
+      fail "spares: flop $name is dont_touch, which stops the tree builder"
+    }
+    if {$is_flop && [string match SDF* [$master getName]]} {
+      fail "spares: flop $name is a scan flop ([$master getName])"
+    }
+    if {[string match *_tie $name]} {
+      if {![$inst isDoNotTouch]} {
+        fail "spares: tie cell $name is not dont_touch"
+      }
+      continue
+    }
+    if {[has_load $inst]} {
+      incr used
+      continue
+    }
+    if {!$is_flop && ![$inst isDoNotTouch]} {
+      fail "spares: gate $name is not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        fail "spares: input $name/[[$iterm getMTerm] getName] is not tied"
+      }
+    }
+    if {$is_flop && [clock_root [[$inst findITerm CLK] getNet]] ne "clk"} {
+      fail "spares: flop $name is not clocked from clk"
+    }
+  }
+  lappend notes "spares: $used in use by an ECO"
 }
 
 # ===========================================================================

@@ -1,0 +1,200 @@
+# ===========================================================================
+# spare_cells.tcl : spare gates and flops for metal-only ECOs
+# ===========================================================================
+
+# A group is named by its column and row on the grid from the southwest
+# (spare_c03_r05), and its cells by group and kind (spare_c03_r05_nand2).
+# The gates and the tie cell are dont_touch, so that repair neither removes
+# nor resizes them. The flops stay free, because the tree builder must
+# reconnect their clock pins and stops on a dont_touch flop (ODB-0370).
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ===========================================================================
+# Group contents
+# ===========================================================================
+
+set spare_gates {
+  nand2  NAND2x1_ASAP7_75t_L
+  nor2   NOR2x1_ASAP7_75t_L
+  inv    INVx2_ASAP7_75t_L
+  buf    BUFx2_ASAP7_75t_L
+  aoi21  AOI21x1_ASAP7_75t_L
+  oai21  OAI21x1_ASAP7_75t_L
+  bufx8  BUFx8_ASAP7_75t_L
+}
+set spare_flops {
+  dff0   DFFHQNx1_ASAP7_75t_L
+  dff1   DFFHQNx1_ASAP7_75t_L
+}
+set tie_master_name TIELOx1_ASAP7_75t_L
+
+foreach {kind master_name} [concat $spare_gates $spare_flops [list tie $tie_master_name]] {
+  if {[$db findMaster $master_name] eq "NULL"} {
+    utl::error FLW 1001 "spare_cells: no master $master_name for $kind"
+  }
+}
+
+# ===========================================================================
+# Count
+# ===========================================================================
+
+# One spare for every hundred logic cells of the netlist as placed, taps
+# and macros aside, so that the count follows the netlist of each release
+set logic_cells 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    utl::error FLW 1002 "spare_cells: the database already holds [$inst getName]"
+  }
+  if {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    incr logic_cells
+  }
+}
+set group_size  [expr {[dict size $spare_gates] + [dict size $spare_flops]}]
+set group_count [expr {int(ceil(0.01 * $logic_cells / $group_size))}]
+
+# ===========================================================================
+# Grid
+# ===========================================================================
+
+set core      [$block getCoreArea]
+set site      [[lindex [$block getRows] 0] getSite]
+set site_step [$site getWidth]
+set row_step  [$site getHeight]
+
+# Places to avoid: memories, every placement blockage (the keep-out and the
+# memories' pin halos) and a margin round each, which covers the rows that
+# tapcell cuts round the memories
+set margin [ord::microns_to_dbu 2.16]
+set avoid {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    set box [$inst getBBox]
+    lappend avoid [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend avoid [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Footprint of a group round its point: gates and tie in one row, the
+# flops in the row above
+set gates_width 0
+foreach {kind master_name} [concat $spare_gates [list tie $tie_master_name]] {
+  incr gates_width [[$db findMaster $master_name] getWidth]
+}
+set half_width [expr {$gates_width / 2 + $margin}]
+
+proc spare_point_clear {x y half_width row_step margin avoid core} {
+  set lx [expr {$x - $half_width}]
+  set ux [expr {$x + $half_width}]
+  set ly [expr {$y - $margin}]
+  set uy [expr {$y + 2 * $row_step + $margin}]
+  if {$lx < [$core xMin] || $ux > [$core xMax] || $ly < [$core yMin] || $uy > [$core yMax]} {
+    return 0
+  }
+  foreach box $avoid {
+    lassign $box blx bly bux buy
+    if {$lx < $bux && $blx < $ux && $ly < $buy && $bly < $uy} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The pitch shrinks until enough grid points are clear. The last grid can
+# give a few groups more than the count.
+set core_width  [expr {[$core xMax] - [$core xMin]}]
+set core_height [expr {[$core yMax] - [$core yMin]}]
+set pitch [expr {sqrt(double($core_width) * $core_height / $group_count)}]
+for {set attempt 0} {$attempt < 100} {incr attempt} {
+  set columns [expr {max(1, int(round($core_width / $pitch)))}]
+  set rows    [expr {max(1, int(round($core_height / $pitch)))}]
+  set points  {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {[$core xMin] + int(($column + 0.5) * $core_width / $columns)}]
+      set y [expr {[$core yMin] + int(($row + 0.5) * $core_height / $rows)}]
+      set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_step * $site_step}]
+      set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_step * $row_step}]
+      if {[spare_point_clear $x $y $half_width $row_step $margin $avoid $core]} {
+        lappend points [list $column $row $x $y]
+      }
+    }
+  }
+  if {[llength $points] >= $group_count} {
+    break
+  }
+  set pitch [expr {0.97 * $pitch}]
+}
+if {[llength $points] < $group_count} {
+  utl::error FLW 1003 "spare_cells: [llength $points] clear places for $group_count groups"
+}
+
+# ===========================================================================
+# Groups
+# ===========================================================================
+
+set clock_net [[$block findBTerm clk] getNet]
+set tie_master [$db findMaster $tie_master_name]
+
+# One tie cell holds every input of its group low. The flops are plain
+# flops on the core clock root, so that they are clocked registers for
+# check_setup and sinks of the tree, and are never taken for scan flops.
+foreach point $points {
+  lassign $point column row x y
+  set group  [format "spare_c%02d_r%02d" $column $row]
+  set cell_x [expr {$x - $gates_width / 2}]
+
+  set tie [odb::dbInst_create $block $tie_master "${group}_tie"]
+  set low [odb::dbNet_create $block "${group}_low"]
+  [$tie findITerm L] connect $low
+  $tie setLocation $cell_x $y
+  $tie setPlacementStatus PLACED
+  incr cell_x [$tie_master getWidth]
+
+  foreach {kind master_name} $spare_gates {
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] "${group}_$kind"]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $low
+      }
+    }
+    $inst setLocation $cell_x $y
+    $inst setPlacementStatus PLACED
+    incr cell_x [[$inst getMaster] getWidth]
+  }
+
+  set cell_x [expr {$x - $gates_width / 2}]
+  foreach {kind master_name} $spare_flops {
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] "${group}_$kind"]
+    [$inst findITerm D] connect $low
+    [$inst findITerm CLK] connect $clock_net
+    $inst setLocation $cell_x [expr {$y + $row_step}]
+    $inst setPlacementStatus PLACED
+    incr cell_x [[$inst getMaster] getWidth]
+  }
+}
+
+# ===========================================================================
+# Supplies and dont_touch
+# ===========================================================================
+
+# global_connect passes over dont_touch cells, so the supplies come first
+global_connect
+
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set master [$inst getMaster]
+  if {![$master isSequential]} {
+    $inst setDoNotTouch 1
+  }
+  set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+utl::info FLW 1004 [format "spare_cells: %d groups of %d cells (%d spares for %d logic cells), %.1f um2 with ties" \
+  [llength $points] $group_size [expr {[llength $points] * $group_size}] $logic_cells $spare_area]
