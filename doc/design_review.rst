@@ -21,7 +21,9 @@ cases R3-1 to R3-7 and R4-1 to R4-4. The outline of release 1.1 changed the
 floorplan sections, which were reviewed in the same way before the flow ran
 on it, and this added the cases R5-1 to R5-3. The plan of release 2.0 (the
 1.0 GHz grade, specification sections 2 to 4 and 7) was reviewed in the
-same way before its RTL changed, which added the cases R6-1 to R6-6. The last column names the testbench case
+same way before its RTL changed, which added the cases R6-1 to R6-6, and
+its outline and spare cells (specification section 6) before the flow ran
+on them, which added R7-1 to R7-8. The last column names the testbench case
 or run, model check or flow run that covers the fault. Cases and runs are
 named as in their ``+test`` argument, where one run can hold several cases
 (``abort-runctl``, for example).
@@ -379,6 +381,74 @@ table.
        of the class after the fix are in the record of the 2.0 flow run.
      - ``scripts/report_classes.tcl`` at placement and global route of the
        2.0 flow run.
+   * - R7-1
+     - The spare flops were plain flops on no scan chain. About 124 flops
+       would be left off the chains, and a flop that an ECO takes would be
+       unscanned, against full scan.
+     - medium
+     - The spare flops are scan flops with their scan enable on ``scan_en``,
+       created before the chains are stitched, so the stitcher takes them
+       in and an ECO's flop stays scanned.
+     - ``make floorplan-check``, which traces every chain and fails a spare
+       flop that is on none, and ``make scan-shift`` through all chains, in
+       the 2.0 flow run.
+   * - R7-2
+     - Every spare flop was on ``clk``. An ECO in the AHB slave or the fabric
+       side would get a core flop and an unplanned crossing.
+     - medium
+     - Each group has one spare flop on ``clk`` (``dffc``) and one on
+       ``hclk`` (``dffh``), and the finder picks by kind. No spare has an
+       asynchronous reset, because no scan flop of the kit has one and the
+       block uses synchronous resets only.
+     - ``make floorplan-check``, which fails a spare flop on the wrong clock.
+   * - R7-3
+     - Utilization was not defined. Over the whole core the netlist with its
+       spares is 54.1%. Without the keep-out in the denominator it would be
+       54.9%, which leaves 15 um2 of growth instead of about 120 (figures of
+       the section as reviewed, with 84 um2 of spares).
+     - medium
+     - Section 6.1 defines it as cells, memories and spares over the whole
+       core rectangle, as the outline hook and the floorplan check count it.
+     - ``make floorplan-check`` in the 2.0 flow run, and its failing run on
+       the 2.0 netlist with spares in the outline of release 1.1.
+   * - R7-4
+     - The 2.16 um clearance was read from the memory edge, which let a group
+       stand in the 3.24 um pin-edge halo kept for hold buffers, where its
+       flop would be the register nearest the memory's clock pin.
+     - low
+     - Section 6.5 defines the pin halos and measures the clearance from
+       their outer edge, as the spare hook does (5.40 um from a pin edge).
+       The memory clock hook passes over spare flops.
+     - The spare hook's placement in the 2.0 flow run, and the memory clock
+       hook's log lines there.
+   * - R7-5
+     - The spares are not fixed, so legalization and repair can move them
+       and the list depends on the stage it is read from.
+     - low
+     - None in the flow: legalization moves them by about a site, and the
+       list in the integration notes is written from the final database,
+       which is the one that an ECO changes.
+     - ``make spare-table`` on the final database of the release run.
+   * - R7-6
+     - The count of spares could not be derived from the section, and its
+       area did not give a whole number of groups.
+     - low
+     - Section 6.5 states the rule, and the record of the 2.0 flow run gives
+       the count, grid and area.
+     - The spare hook's log line in the 2.0 flow run.
+   * - R7-7
+     - About 620 LVT spares would dilute the SLVT share by 1% of itself, so
+       28.28% would read as 28.00%.
+     - low
+     - ``scripts/report_loop.tcl`` leaves the spares out of the share.
+     - ``scripts/report_loop.tcl`` on the final database.
+   * - R7-8
+     - The spares serve no function of the block, and the section gave no
+       reason for them.
+     - low
+     - Section 6.5 gives the reason: they serve the metal-only ECOs of the
+       released layout.
+     - None needed.
 
 3 Cases that held
 =================
@@ -410,3 +480,10 @@ write; a core reset, after which the copies hold their reset values; run
 cleared and rst_n asserted in mid-block, on the survivor side; the payload
 spans of section 3; the metric spread; the latency of 75 cycles; and the
 budgets of 520, 420, 520, 1970 and 970 ps.
+
+For the outline of release 2.0 the following held: the derivation (2,630
+sites, 370 rows, a die of 144.18 x 102.06 um, 14,715 um2, within the limit);
+the memory positions, orientations and stacking; the pin groups on every
+edge, clear of the tap memory's halo; the 9 VDD and 10 VSS straps of M8; and
+four rows of six bump pads, 12 of VDD and 12 of VSS, which give 108 feed
+points on VDD and 216 on VSS.

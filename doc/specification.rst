@@ -396,54 +396,59 @@ the fabric flops use it directly as a synchronous reset. It is timed as an
 6.1 Outline
 -----------
 
-The outline of release 1.1 is derived from the netlist of release 1.0, whose
-cell area with the memories is 7,482.2 um2 (run R11). At 54% utilization
-the core needs 13,856 um2, and at an aspect ratio of 1.4 this is
-139.28 x 99.48 um. The width is rounded to 0.108 um, which is two 0.054 um
-sites and one pin track, and the height to pairs of 0.27 um rows. This gives
-a core of 139.32 x 99.36 um (2,580 sites, 368 rows), with an aspect ratio of
-1.402, which holds the netlist at 54.1%. A margin of 1.08 um on each side
-gives a die of 141.48 x 101.52 um, which is 14,363 um2, or 586 um2 less than
-the die of release 1.0. The 15 x 15 um keep-out at the northeast corner of
-the die has no rows, a placement blockage and routing blockages on M1 to M3.
+The outline of release 2.0 is derived from its own netlist. Synthesis gives
+7,597.4 um2 of cells and memories (run R17), and the 62 groups of spare
+cells of section 6.5 add 92.2 um2 (run R18), which is 7,689.6 um2 to be
+placed. At 54% utilization the core needs 14,240 um2, which at an aspect
+ratio of 1.4 is 141.19 x 100.85 um. The width is taken up to 142.02 um, the
+width of release 1.0, because the M7 and M9 straps then keep their proven
+offsets over the survivor memories on the east edge (section 6.3). The
+height for 54% at that width, 100.27 um, is rounded down to pairs of
+0.27 um rows, as in release 1.1, so that utilization does not fall below
+54%. This gives a core of 142.02 x 99.90 um (2,630 sites, 370 rows), with
+an aspect ratio of 1.422, which holds the netlist and its spares at 54.2%. A margin of 1.08 um on
+each side gives a die of 144.18 x 102.06 um, which is 14,715 um2. The 15 x
+15 um keep-out at the northeast corner of the die has no rows, a placement
+blockage and routing blockages on M1 to M3.
 
-The die is 2.70 um narrower and 2.16 um lower than that of release 1.0. The
-width change is half the pitch of the M5 and M7 straps and a quarter of the
-M9 pitch, so the offsets of the M7 and M9 straps are reduced by 2.70 um, and
-every strap keeps its place relative to the east edge and the survivor
-memories there. The horizontal M8 straps keep their offset from the south
-edge of the core, and the lower die still holds all of them, 9 of VDD and
-10 of VSS, the northmost from 99.48 to 101.08 um. The bump rows count from
-the south edge of the die, so the top row of pads also still fits
-(section 6.3).
+The die is as wide as that of release 1.0 and 1.62 um lower. It is
+2.70 um wider and 0.54 um taller than that of release 1.1, and 352 um2
+larger. The width change is half the pitch of the M5 and M7 straps and a
+quarter of the M9 pitch, and the offsets of the M7 and M9 straps are those
+of release 1.0. The horizontal M8 straps keep their offset from the south
+edge of the core, and the die holds 9 of VDD and 10 of VSS, as in both
+earlier releases. The bump rows count from the south edge of the die, so
+the top row of pads fits as before (section 6.3).
 
-The outline is frozen. The die and core are settings of the flow, and the
-outline hook reports the utilization that the netlist gives in the frozen
-core. The floorplan check allows it one point either side of 54%. Growth
-beyond that eats the margin below the placed ceiling, and a shortfall
-leaves the outline oversized.
+Utilization is the area of the cells, the memories and the spare cells over
+the whole core rectangle, the keep-out included. The outline is fixed for
+the release. The die and core are settings of the flow, and the outline hook
+reports the utilization that the netlist gives in the core. The floorplan
+check adds the area of the spare cells, prints the sum and allows one point
+either side of 54%, which leaves the netlist about 110 um2 of growth. Growth beyond that eats the margin
+below the placed ceiling, and a shortfall leaves the outline oversized.
 
-Release 1.0 kept the outline frozen at RTL freeze, a die of
-144.18 x 103.68 um and a core of 142.02 x 101.52 um, derived from 7,783 um2
-of cells and memories. The reset handshake change after the freeze
-(section 8.1) made the netlist 3.9% smaller, which is 51.9% of that core,
-and the floorplan check of release 1.0 allowed three points below 54%.
+Release 1.1 derived its outline in the same way from the netlist of release
+1.0, 7,482.2 um2, which gave a die of 141.48 x 101.52 um (14,363 um2) at
+54.1%. Release 1.0 kept the outline frozen at RTL freeze, a die of
+144.18 x 103.68 um, derived from 7,783 um2 of cells and memories, which the
+reset handshake change after the freeze (section 8.1) left at 51.9%.
 
 6.2 Placement
 -------------
 
 The placement follows the data flow from west to east. The memories are found
 by their cell names and placed by the floorplan script as shown in the
-following table for the outline of release 1.1. Their pins all lie on one
+following table for the outline of release 2.0. Their pins all lie on one
 edge, on M4.
 
 =================  ===============  ===========================  ======  ==========
 Memory             Instance         Lower left (um)              Orient  Pins face
 =================  ===============  ===========================  ======  ==========
-fakeram7_128x64    u_coef_mem       (1.080, 78.816)              MY      east
-fakeram7_64x21     u_tap_mem        (77.706, 1.104)              R0      west
-fakeram7_64x21     u_surv_mem1      (134.890, 73.152)            R0      west
-fakeram7_64x21     u_surv_mem0      (134.890, 59.760)            R0      west
+fakeram7_128x64    u_coef_mem       (1.080, 79.344)              MY      east
+fakeram7_64x21     u_tap_mem        (79.191, 1.104)              R0      west
+fakeram7_64x21     u_surv_mem1      (137.590, 73.680)            R0      west
+fakeram7_64x21     u_surv_mem0      (137.590, 60.288)            R0      west
 =================  ===============  ===========================  ======  ==========
 
 The coefficient memory sits flush with the northwest corner of the core,
@@ -524,6 +529,54 @@ Insertion delay must stay below 450 ps and skew below 150 ps between the
 registers of one clock at the slow corner. The skew limit holds the tree to
 15% of the 1000 ps period. ``scripts/report_clocks.tcl`` measures both on the final
 database with its parasitics.
+
+6.5 Spare cells
+---------------
+
+The layout of release 2.0 is the one that later metal-only ECOs change, so
+it carries spare cells, which serve those ECOs: one for every hundred logic
+cells of the netlist at global placement, taps and memories aside, rounded
+up to whole groups. Right after global placement, ahead of the scan chains,
+the groups are put on a regular grid over the core. The grid pitch starts
+at the square root of the core area per group and shrinks by 3% until
+enough points lie clear of the memories and of every placement blockage by
+2.16 um. The blockages are the keep-out and the pin halos, which are the
+3.24 um soft blockages along each memory's pin edge, so a spare keeps
+5.40 um from a pin edge. Detailed placement then legalizes the spares with
+the rest. The contents of a group are shown in the following table.
+
+=========  =========================  ============  ================
+Kind       Cell                       Area (um2)    Held
+=========  =========================  ============  ================
+nand2      NAND2x1_ASAP7_75t_L        0.0875        dont_touch
+nor2       NOR2x1_ASAP7_75t_L         0.0875        dont_touch
+inv        INVx2_ASAP7_75t_L          0.0583        dont_touch
+buf        BUFx2_ASAP7_75t_L          0.0729        dont_touch
+aoi21      AOI21x1_ASAP7_75t_L        0.1166        dont_touch
+oai21      OAI21x1_ASAP7_75t_L        0.1166        dont_touch
+bufx8      BUFx8_ASAP7_75t_L          0.175         dont_touch
+dffc       SDFHx1_ASAP7_75t_L, clk    0.3645        free
+dffh       SDFHx1_ASAP7_75t_L, hclk   0.3645        free
+tie        TIELOx1_ASAP7_75t_L        0.0437        dont_touch
+=========  =========================  ============  ================
+
+Every data input of a group, the flops' D pins among them, is held low by
+the group's tie cell, and every gate output is open. The flops are scan
+flops, one on each clock, with their scan enable on ``scan_en``. They are
+created before the chains are stitched, so the stitcher takes them into the
+chains of their clock like any other flop, and a flop that an ECO takes
+stays scanned. They are clocked registers for the timing checks and sinks
+of the clock trees, and they are not dont_touch, because the tree builder
+must reconnect their clock pins. The memory clock hook of section 6.4 and
+the SLVT share pass over them. The spares are not fixed in place, because
+the ECO works on the final database, from which their list is written.
+
+A group is named by its column and row on the grid, counted from the
+southwest, and a cell by its group and kind (``spare_c05_r03_nand2``).
+``flow/scripts/spares.tcl`` finds the nearest free spare of a kind or cell
+to a point and releases it for an ECO, and the integration notes list every
+spare with its place. The count, the grid and the area of release 2.0 are
+given in the record of its flow run.
 
 7 Timing budgets
 ================

@@ -61,10 +61,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # Floorplan
 # ===========================================================================
 
-# Outline of release 1.1, from 54% utilization of the release 1.0 netlist
-# at a 1.4:1 aspect (specification section 6.1)
-export EQ_DIE_AREA        = 0 0 141.48 101.52
-export EQ_CORE_AREA       = 1.08 1.08 140.40 100.44
+# Outline of release 2.0, from 54% utilization of its netlist and spare
+# cells at about 1.4:1, with the width of release 1.0 (specification 6.1)
+export EQ_DIE_AREA        = 0 0 144.18 102.06
+export EQ_CORE_AREA       = 1.08 1.08 143.10 100.98
 export EQ_KEEPOUT         = 15.0
 
 export PRE_FLOORPLAN_TCL  = $(EQ_HOOKS)/outline.tcl
@@ -101,4 +101,10 @@ export PRE_CTS_TCL            = $(EQ_HOOKS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(EQ_HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20
+
+# ===========================================================================
+# Global route
+# ===========================================================================
+
+export PRE_GLOBAL_ROUTE_TCL   = $(EQ_HOOKS)/pre_global_route.tcl
 

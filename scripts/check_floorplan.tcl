@@ -539,9 +539,6 @@ set scan_flops {}
 set stitched 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[string match spare_* [$inst getName]]} {
-    continue
-  }
   if {[string match SDFH* $master_name]} {
     lappend scan_flops $inst
     if {[[$inst findITerm SI] getNet] ne [[$inst findITerm QN] getNet]} {
@@ -656,15 +653,20 @@ if {[llength $scan_flops] == 0} {
 # Spare cells, as placed
 # ===========================================================================
 
-# A spare is free while none of its outputs has a load. A free spare keeps
-# its inputs on a tie cell, and a free gate and every tie cell stay
-# dont_touch. A spare flop is never dont_touch, so that the tree builder
-# can take its clock pin, and never a scan flop, so that the scan shift
-# check does not count it as left off the chains.
-proc has_load {inst} {
+# A spare is free while its data inputs are on a tie cell, and a free gate
+# and every tie cell stay dont_touch. A spare flop is a scan flop on a
+# chain (traced above), with its clock from clk (dffc) or hclk (dffh) and
+# its scan enable from scan_en. It is never dont_touch, so that the tree
+# builder can take its clock pin.
+proc tied_input {iterm} {
+  set net [$iterm getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
+proc spare_in_use {inst} {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
-        [[$iterm getNet] getITermCount] + [[$iterm getNet] getBTermCount] > 1} {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI} && ![tied_input $iterm]} {
       return 1
     }
   }
@@ -697,8 +699,14 @@ if {$spare_count == 0} {
     if {$is_flop && [$inst isDoNotTouch]} {
       fail "spares: flop $name is dont_touch, which stops the tree builder"
     }
-    if {$is_flop && [string match SDF* [$master getName]]} {
-      fail "spares: flop $name is a scan flop ([$master getName])"
+    if {$is_flop && ![string match SDFH* [$master getName]]} {
+      fail "spares: flop $name is not a scan flop ([$master getName])"
+    }
+    if {$is_flop && (![info exists seen] || ![dict exists $seen $inst])} {
+      fail "spares: flop $name is on no scan chain"
+    }
+    if {$is_flop && [clock_root [[$inst findITerm SE] getNet]] ne "scan_en"} {
+      fail "spares: flop $name has no scan enable from scan_en"
     }
     if {[string match *_tie $name]} {
       if {![$inst isDoNotTouch]} {
@@ -706,25 +714,23 @@ if {$spare_count == 0} {
       }
       continue
     }
-    if {[has_load $inst]} {
+    if {$is_flop} {
+      set expected_clock [expr {[string match *_dffh $name] ? "hclk" : "clk"}]
+      if {[clock_root [[$inst findITerm CLK] getNet]] ne $expected_clock} {
+        fail "spares: flop $name is not clocked from $expected_clock"
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        fail "spares: input $name/[[$iterm getMTerm] getName] is open"
+      }
+    }
+    if {[spare_in_use $inst]} {
       incr used
       continue
     }
     if {!$is_flop && ![$inst isDoNotTouch]} {
       fail "spares: gate $name is not dont_touch"
-    }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
-        continue
-      }
-      set net [$iterm getNet]
-      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-      if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
-        fail "spares: input $name/[[$iterm getMTerm] getName] is not tied"
-      }
-    }
-    if {$is_flop && [clock_root [[$inst findITerm CLK] getNet]] ne "clk"} {
-      fail "spares: flop $name is not clocked from clk"
     }
   }
   lappend notes "spares: $used in use by an ECO"

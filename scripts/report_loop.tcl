@@ -77,6 +77,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $master_name]} {
     continue
   }
+  # Spares are all LVT and serve no path yet, so they stay out of the share
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set kind [flavour $master_name]
   dict incr counts $kind
   incr cells

@@ -98,7 +98,7 @@ proc rst_table {header rows} {
 }
 
 set ordered {}
-foreach kind [concat {nand2 nor2 inv buf aoi21 oai21 bufx8 dff0 dff1 tie} [lsort [dict keys $kinds]]] {
+foreach kind [concat {nand2 nor2 inv buf aoi21 oai21 bufx8 dffc dffh tie} [lsort [dict keys $kinds]]] {
   if {[dict exists $kinds $kind] && $kind ni $ordered} {
     lappend ordered $kind
   }

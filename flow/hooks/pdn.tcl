@@ -25,15 +25,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # Straps. Signals leave M5 to M7 nearly empty, so the straps are dense there.
 # The offsets of M7 and M9 put a VDD strap over the survivor memories on the
 # east edge, whose current would otherwise reach the mesh along M6. They
-# count from the west edge of the core, so they were moved with the core's
-# east edge when the width of release 1.1 took 2.70 um off it.
+# count from the west edge of the core and hold for its width of 142.02 um.
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4  -offset 3.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4  -offset 1.0
 
 # Mesh, supply pins on M9
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 3.37
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 6.07
 
 # Vias. The default V6 arrays stand 34 nm apart where the rules want 45, and
 # the default V8 arrays break the GDS wire rules, hence the cut pitches.

@@ -29,7 +29,8 @@ proc leaf_root {net} {
 }
 
 # Each memory joins the leaf net of the nearest register on its own clock,
-# so that it is clocked with the registers around it
+# so that it is clocked with the registers around it. Spare flops clock
+# nothing yet and are passed over.
 foreach entry $::eq_memory_clocks {
   lassign $entry inst_name root_name
   set memory [$block findInst $inst_name]
@@ -39,7 +40,8 @@ foreach entry $::eq_memory_clocks {
   set best_net NULL
   set best_distance 1e12
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential] || [[$inst getMaster] getType] eq "BLOCK"} {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] getType] eq "BLOCK" ||
+        [string match spare_* [$inst getName]]} {
       continue
     }
     set flop_clock [$inst findITerm CLK]
@@ -73,12 +75,13 @@ read_sdc $::env(EQ_SDC)
 estimate_parasitics -placement
 
 # SLVT serves only the paths that miss after the tree. The repair aims
-# 15 ps beyond the limit, which covers the 8 ps that release 1.1 lost from
-# global route to sign-off, so that the paths within that of the limit get
-# their SLVT cells before routing.
+# 30 ps beyond the limit, which covers the 12 ps that run R17 lost from here
+# to global route and the 8 ps that release 1.1 lost from global route to
+# sign-off, so that the paths within that of the limit get their SLVT cells
+# before routing.
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 unset_dont_use $slvt_cells
-repair_timing_helper -setup_margin 15
+repair_timing_helper -setup_margin 30
 set_dont_use $slvt_cells
 
 set result [catch { detailed_placement } message]

@@ -7,6 +7,9 @@
 # The gates and the tie cell are dont_touch, so that repair neither removes
 # nor resizes them. The flops stay free, because the tree builder must
 # reconnect their clock pins and stops on a dont_touch flop (ODB-0370).
+# They are scan flops, one on each clock, created ahead of the chains so
+# that the stitcher takes them in, and a flop that an ECO uses stays
+# scanned.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -25,9 +28,10 @@ set spare_gates {
   bufx8  BUFx8_ASAP7_75t_L
 }
 set spare_flops {
-  dff0   DFFHQNx1_ASAP7_75t_L
-  dff1   DFFHQNx1_ASAP7_75t_L
+  dffc   SDFHx1_ASAP7_75t_L
+  dffh   SDFHx1_ASAP7_75t_L
 }
+set spare_clocks {dffc clk dffh hclk}
 set tie_master_name TIELOx1_ASAP7_75t_L
 
 foreach {kind master_name} [concat $spare_gates $spare_flops [list tie $tie_master_name]] {
@@ -137,12 +141,13 @@ if {[llength $points] < $group_count} {
 # Groups
 # ===========================================================================
 
-set clock_net [[$block findBTerm clk] getNet]
-set tie_master [$db findMaster $tie_master_name]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set tie_master  [$db findMaster $tie_master_name]
 
-# One tie cell holds every input of its group low. The flops are plain
-# flops on the core clock root, so that they are clocked registers for
-# check_setup and sinks of the tree, and are never taken for scan flops.
+# One tie cell holds every data input of its group low. The flops sit on the
+# clock roots, so that they are clocked registers for check_setup and sinks
+# of the trees. Each output gets a net of its own, which the stitcher joins
+# to the next scan input.
 foreach point $points {
   lassign $point column row x y
   set group  [format "spare_c%02d_r%02d" $column $row]
@@ -171,7 +176,9 @@ foreach point $points {
   foreach {kind master_name} $spare_flops {
     set inst [odb::dbInst_create $block [$db findMaster $master_name] "${group}_$kind"]
     [$inst findITerm D] connect $low
-    [$inst findITerm CLK] connect $clock_net
+    [$inst findITerm QN] connect [odb::dbNet_create $block "${group}_${kind}_q"]
+    [$inst findITerm SE] connect $scan_enable
+    [$inst findITerm CLK] connect [[$block findBTerm [dict get $spare_clocks $kind]] getNet]
     $inst setLocation $cell_x [expr {$y + $row_step}]
     $inst setPlacementStatus PLACED
     incr cell_x [[$inst getMaster] getWidth]

@@ -3,7 +3,8 @@
 # ===========================================================================
 
 # Spares are named spare_cNN_rNN_KIND by the placement hook, with KIND one
-# of nand2, nor2, inv, buf, aoi21, oai21, bufx8, dff0, dff1 and tie.
+# of nand2, nor2, inv, buf, aoi21, oai21, bufx8, dffc (a scan flop on clk),
+# dffh (a scan flop on hclk) and tie.
 
 proc spare_kind {inst} {
   if {[regexp {^spare_c[0-9]+_r[0-9]+_([a-z0-9]+)$} [$inst getName] -> kind]} {
@@ -17,20 +18,21 @@ proc spare_matches {inst what} {
   if {$kind eq "" || $kind eq "tie"} {
     return 0
   }
-  if {$kind eq $what || [regexp "^${what}\[0-9\]+\$" $kind]} {
+  if {$kind eq $what || [regexp "^${what}\[a-z0-9\]+\$" $kind]} {
     return 1
   }
   return [string match $what [[$inst getMaster] getName]]
 }
 
-# A spare is free while none of its outputs has a load
+# A spare is free while its data inputs are on its tie cell. The clock and
+# scan pins of a flop stay on the tree and the chain.
 proc spare_is_free {inst} {
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} {
       continue
     }
     set net [$iterm getNet]
-    if {[$net getITermCount] + [$net getBTermCount] > 1} {
+    if {$net eq "NULL" || ![string match spare_c*_r*_low [$net getName]]} {
       return 0
     }
   }
@@ -72,7 +74,7 @@ proc spare_claim {name} {
   }
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
       $iterm disconnect
     }
   }

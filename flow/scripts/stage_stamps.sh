@@ -26,8 +26,10 @@ inputs() {
                echo "$root/constraints/eq_slice.sdc" "$root/flow/config.mk" "$root/flow/orfs.mk" ;;
     floorplan) echo "$root"/flow/hooks/outline.tcl "$root"/flow/hooks/floorplan.tcl \
                     "$root"/flow/hooks/scan_swap.tcl "$root"/flow/hooks/pdn.tcl "$root"/flow/hooks/check.tcl ;;
-    place)     echo "$root"/flow/hooks/post_global_place.tcl "$root"/flow/hooks/scan_stitch.tcl ;;
+    place)     echo "$root"/flow/hooks/post_global_place.tcl "$root"/flow/hooks/spare_cells.tcl \
+                    "$root"/flow/hooks/scan_stitch.tcl ;;
     cts)       echo "$root"/flow/hooks/pre_cts.tcl "$root"/flow/hooks/post_cts.tcl ;;
+    grt)       echo "$root"/flow/hooks/pre_global_route.tcl ;;
   esac
 }
 
