@@ -701,12 +701,13 @@ if {$spare_count == 0} {
     }
     if {$is_flop && ![string match SDFH* [$master getName]]} {
       fail "spares: flop $name is not a scan flop ([$master getName])"
-    }
-    if {$is_flop && (![info exists seen] || ![dict exists $seen $inst])} {
-      fail "spares: flop $name is on no scan chain"
-    }
-    if {$is_flop && [clock_root [[$inst findITerm SE] getNet]] ne "scan_en"} {
-      fail "spares: flop $name has no scan enable from scan_en"
+    } elseif {$is_flop} {
+      if {![info exists seen] || ![dict exists $seen $inst]} {
+        fail "spares: flop $name is on no scan chain"
+      }
+      if {[clock_root [[$inst findITerm SE] getNet]] ne "scan_en"} {
+        fail "spares: flop $name has no scan enable from scan_en"
+      }
     }
     if {[string match *_tie $name]} {
       if {![$inst isDoNotTouch]} {
