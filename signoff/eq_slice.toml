@@ -37,8 +37,8 @@ model = ["sim/fakeram7_64x21.sv"]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.375]
-output_ns = [0.0, 0.375]
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
 
 [[timing.port]]
 name      = "scan_*"

@@ -124,16 +124,20 @@ Other targets:
 | `make scan-shift`, `make xcheck` | shifts a pattern through every scan chain of a netlist, and runs the RTL from power-up in Icarus with no output unknown after reset |
 | `make flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the later flow stages, to GDS |
 | `make flow-eco` | the scripted ECO stage on the routed database, into the flow variant `eco` |
-| `make views`, `views-check` | the hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC of each mode), and their read-back by the tools that consume them |
+| `make views`, `views-check` | the hand-off views in `build/views` (GDS, LEF, late and early Liberty at SS and FF, netlists, SPEF and SDC of each mode), and their read-back by the tools that consume them |
 | `make views-keep`, `pin-table` | copies the abstract and the timing models into `views/`, and writes the pin table of the integration notes from the kept abstract |
+| `make spare-table` | writes the list of spare cells of the integration notes from the final database |
 | `make feed-points`, `feed-points-check` | writes the supply feed points of the ir check from the final layout, or compares them with the committed table |
 | `make signoff` | the whole run from a clean checkout: the bench and the proofs beside the flow to GDS, the ECO stage, the own checks, the views and their read-back, and `signoff` on every check, then again with `--release`; about two hours, outside CI |
 | `make formal` | the proofs of the surviving control mutants, about 40 minutes |
 | `make doc-image` | draws the README picture from the final database, cells coloured by unit |
 
 `scripts/report_loop.tcl` reports the state metric loop's slack and Vt mix
-and the SLVT share of a placed or routed database, and
-`scripts/report_clocks.tcl` the insertion delay and skew of the built tree.
+and the SLVT share of a placed or routed database,
+`scripts/report_classes.tcl` counts the setup endpoints below a margin by
+unit and path class, and `scripts/report_clocks.tcl` reports the insertion
+delay and skew of the built tree. `flow/scripts/spares.tcl` finds the
+nearest free spare cell for an ECO.
 
 The flow keeps a stage's results while the content of its inputs is
 unchanged, whatever the files' dates, so a fresh checkout beside an old
@@ -154,5 +158,5 @@ unchanged, whatever the files' dates, so a fresh checkout beside an old
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes and design review |
-| `views/` | the abstract and the timing models at SS and FF of the release, written by `make views` |
+| `views/` | the abstract and the late and early timing models at SS and FF of the release, written by `make views` |
 | `runs/` | table and records of the flow runs |
