@@ -14,6 +14,6 @@ ORFS = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
          WORK_HOME=$(FLOW_WORK) \
          FLOW_VARIANT=$(FLOW_VARIANT) \
-         NUM_CORES=8 \
+         NUM_CORES=12 \
          DONT_USE_CELLS='$(FLOW_DONT_USE)' \
          $(FLOW_ARGS)

@@ -7,9 +7,9 @@
 # The gates and the tie cell are dont_touch, so that repair neither removes
 # nor resizes them. The flops stay free, because the tree builder must
 # reconnect their clock pins and stops on a dont_touch flop (ODB-0370).
-# They are scan flops, one on each clock, created ahead of the chains so
-# that the stitcher takes them in, and a flop that an ECO uses stays
-# scanned.
+# They are scan flops, created ahead of the chains so that the stitcher
+# takes them in, and a flop that an ECO uses stays scanned. Every group has
+# one on clk, and the groups over the fabric logic one on hclk as well.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -137,6 +137,29 @@ if {[llength $points] < $group_count} {
   utl::error FLW 1003 "spare_cells: [llength $points] clear places for $group_count groups"
 }
 
+# The fabric logic as placed, widened by one pitch. An hclk leaf that
+# reached spares all over the core would run too long for the clock slew
+# limit (run R18).
+set fabric_box {}
+foreach inst [$block getInsts] {
+  if {[string match u_ahb_slave/* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    if {$fabric_box eq {}} {
+      set fabric_box [list $x $y $x $y]
+    }
+    lassign $fabric_box lx ly ux uy
+    set fabric_box [list [expr {min($lx, $x)}] [expr {min($ly, $y)}] [expr {max($ux, $x)}] [expr {max($uy, $y)}]]
+  }
+}
+if {$fabric_box eq {}} {
+  utl::error FLW 1005 "spare_cells: no cell of u_ahb_slave to place the hclk spares by"
+}
+lassign $fabric_box fabric_lx fabric_ly fabric_ux fabric_uy
+set fabric_lx [expr {$fabric_lx - $pitch}]
+set fabric_ly [expr {$fabric_ly - $pitch}]
+set fabric_ux [expr {$fabric_ux + $pitch}]
+set fabric_uy [expr {$fabric_uy + $pitch}]
+
 # ===========================================================================
 # Groups
 # ===========================================================================
@@ -173,7 +196,11 @@ foreach point $points {
   }
 
   set cell_x [expr {$x - $gates_width / 2}]
+  set over_fabric [expr {$x >= $fabric_lx && $x <= $fabric_ux && $y >= $fabric_ly && $y <= $fabric_uy}]
   foreach {kind master_name} $spare_flops {
+    if {[dict get $spare_clocks $kind] eq "hclk" && !$over_fabric} {
+      continue
+    }
     set inst [odb::dbInst_create $block [$db findMaster $master_name] "${group}_$kind"]
     [$inst findITerm D] connect $low
     [$inst findITerm QN] connect [odb::dbNet_create $block "${group}_${kind}_q"]
@@ -192,7 +219,9 @@ foreach point $points {
 # global_connect passes over dont_touch cells, so the supplies come first
 global_connect
 
-set spare_area 0.0
+set spare_area  0.0
+set spare_count 0
+set hclk_count  0
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} {
     continue
@@ -201,7 +230,13 @@ foreach inst [$block getInsts] {
   if {![$master isSequential]} {
     $inst setDoNotTouch 1
   }
+  if {![string match *_tie [$inst getName]]} {
+    incr spare_count
+  }
+  if {[string match *_dffh [$inst getName]]} {
+    incr hclk_count
+  }
   set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-utl::info FLW 1004 [format "spare_cells: %d groups of %d cells (%d spares for %d logic cells), %.1f um2 with ties" \
-  [llength $points] $group_size [expr {[llength $points] * $group_size}] $logic_cells $spare_area]
+utl::info FLW 1004 [format "spare_cells: %d groups, %d spares for %d logic cells, %d of them hclk flops, %.1f um2 with ties" \
+  [llength $points] $spare_count $logic_cells $hclk_count $spare_area]

@@ -20,6 +20,10 @@ if {[info exists ::env(EQ_ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(EQ_ECO_HOLD_MARGIN)
 }
 
+# A setup slack below this starts a round too, which must end with the
+# slack at 0 or more. At 1.0 ns run R18 routed with +2.9 ps.
+set setup_margin 5.0
+
 # ===========================================================================
 # Figures
 # ===========================================================================
@@ -36,9 +40,9 @@ proc timing_figures {label} {
   return $figures
 }
 
-proc violates {figures hold_margin} {
+proc violates {figures hold_margin {setup_margin 0.0}} {
   foreach {setup hold} $figures {
-    if {$setup < 0.0 || $hold < $hold_margin} {
+    if {$setup < $setup_margin || $hold < $hold_margin} {
       return 1
     }
   }
@@ -105,13 +109,13 @@ read_sdc $::env(EQ_SDC)
 
 set before       [timing_figures before]
 set cells_before [logic_cells $block]
-utl::info FLW 982 "eco: $cells_before cells, hold margin $hold_margin ps"
+utl::info FLW 982 "eco: $cells_before cells, setup margin $setup_margin ps, hold margin $hold_margin ps"
 
 # ===========================================================================
 # Pass-through
 # ===========================================================================
 
-if {![violates $before $hold_margin]} {
+if {![violates $before $hold_margin $setup_margin]} {
   foreach path [glob $source_dir/6_final.*] {
     file copy -force $path $results_dir/[file tail $path]
   }
