@@ -396,10 +396,12 @@ table.
      - Every spare flop was on ``clk``. An ECO in the AHB slave or the fabric
        side would get a core flop and an unplanned crossing.
      - medium
-     - Each group has one spare flop on ``clk`` (``dffc``) and one on
-       ``hclk`` (``dffh``), and the finder picks by kind. No spare has an
-       asynchronous reset, because no scan flop of the kit has one and the
-       block uses synchronous resets only.
+     - Each group has one spare flop on ``clk`` (``dffc``), and the groups
+       over the fabric logic one on ``hclk`` (``dffh``), and the finder
+       picks by kind. An hclk flop in every group stretched the hclk leaves
+       across the core beyond the clock slew limit (run R18). No spare has
+       an asynchronous reset, because no scan flop of the kit has one and
+       the block uses synchronous resets only.
      - ``make floorplan-check``, which fails a spare flop on the wrong clock.
    * - R7-3
      - Utilization was not defined. Over the whole core the netlist with its

@@ -398,15 +398,15 @@ the fabric flops use it directly as a synchronous reset. It is timed as an
 
 The outline of release 2.0 is derived from its own netlist. Synthesis gives
 7,597.4 um2 of cells and memories (run R17), and the 62 groups of spare
-cells of section 6.5 add 92.2 um2 (run R18), which is 7,689.6 um2 to be
-placed. At 54% utilization the core needs 14,240 um2, which at an aspect
-ratio of 1.4 is 141.19 x 100.85 um. The width is taken up to 142.02 um, the
+cells of section 6.5 add 72.2 um2 (run R19), which is 7,669.6 um2 to be
+placed. At 54% utilization the core needs 14,203 um2, which at an aspect
+ratio of 1.4 is 141.01 x 100.72 um. The width is taken up to 142.02 um, the
 width of release 1.0, because the M7 and M9 straps then keep their proven
 offsets over the survivor memories on the east edge (section 6.3). The
-height for 54% at that width, 100.27 um, is rounded down to pairs of
+height for 54% at that width, 100.01 um, is rounded down to pairs of
 0.27 um rows, as in release 1.1, so that utilization does not fall below
 54%. This gives a core of 142.02 x 99.90 um (2,630 sites, 370 rows), with
-an aspect ratio of 1.422, which holds the netlist and its spares at 54.2%. A margin of 1.08 um on
+an aspect ratio of 1.422, which holds the netlist and its spares at 54.1%. A margin of 1.08 um on
 each side gives a die of 144.18 x 102.06 um, which is 14,715 um2. The 15 x
 15 um keep-out at the northeast corner of the die has no rows, a placement
 blockage and routing blockages on M1 to M3.
@@ -425,7 +425,7 @@ the whole core rectangle, the keep-out included. The outline is fixed for
 the release. The die and core are settings of the flow, and the outline hook
 reports the utilization that the netlist gives in the core. The floorplan
 check adds the area of the spare cells, prints the sum and allows one point
-either side of 54%, which leaves the netlist about 110 um2 of growth. Growth beyond that eats the margin
+either side of 54%, which leaves the netlist about 130 um2 of growth. Growth beyond that eats the margin
 below the placed ceiling, and a shortfall leaves the outline oversized.
 
 Release 1.1 derived its outline in the same way from the netlist of release
@@ -556,13 +556,17 @@ aoi21      AOI21x1_ASAP7_75t_L        0.1166        dont_touch
 oai21      OAI21x1_ASAP7_75t_L        0.1166        dont_touch
 bufx8      BUFx8_ASAP7_75t_L          0.175         dont_touch
 dffc       SDFHx1_ASAP7_75t_L, clk    0.3645        free
-dffh       SDFHx1_ASAP7_75t_L, hclk   0.3645        free
+dffh       SDFHx1_ASAP7_75t_L, hclk   0.3645        free, fabric only
 tie        TIELOx1_ASAP7_75t_L        0.0437        dont_touch
 =========  =========================  ============  ================
 
 Every data input of a group, the flops' D pins among them, is held low by
 the group's tie cell, and every gate output is open. The flops are scan
-flops, one on each clock, with their scan enable on ``scan_en``. They are
+flops with their scan enable on ``scan_en``. Every group has one on
+``clk``, and the groups that lie over the fabric logic, within one grid
+pitch of the AHB slave's cells, have one on ``hclk`` as well. An hclk flop
+in every group made the hclk tree reach across the core with long leaves,
+which broke the clock slew limit (run R18). They are
 created before the chains are stitched, so the stitcher takes them into the
 chains of their clock like any other flop, and a flop that an ECO takes
 stays scanned. They are clocked registers for the timing checks and sinks
@@ -668,8 +672,9 @@ The run record of the choice has the figures of every candidate. At 7 taps
 the slice has 56,318 placed cells before the clock tree.
 
 Synthesis uses the LVT and RVT cells only, because with SLVT offered the
-mapper took SLVT for 42% of the cells. The state metric loop keeps 360 ps of
-slack at placement with LVT and RVT, so no SLVT is spent yet.
+mapper took SLVT for 42% of the cells. In release 2.0 the timing repairs
+after the clock tree and after global route, and the ECO stage, may use SLVT
+on the paths that miss (section 2.3).
 
 8.1 RTL freeze
 --------------
@@ -677,23 +682,26 @@ slack at placement with LVT and RVT, so no SLVT is spent yet.
 The RTL was frozen at commit 9e0b816 with the outline of release 1.0, which
 joined the specification's limits as a goal on the die area. After the
 freeze an RTL change needs a reason from a report, a review or a failing
-test, and comes with a run record. One such change has been made, to the
-reset handshake for design review F-1. Release 1.1 keeps that RTL and
-replaces the outline by the one of section 6.1, and the goal on the die area
-was replaced with it. The figures of each release are shown in the
-following table.
+test, and comes with a run record. One such change was made for release
+1.0, to the reset handshake for design review F-1. Release 1.1 keeps that
+RTL in an outline derived at 54%. Release 2.0 changes the core registers,
+the branch metric unit and the FFE for the 1.0 GHz grade (section 2.3), and
+its outline is derived from that netlist with its spare cells. The goal on
+the die area was replaced with each outline. The figures of each release
+are shown in the following table.
 
-==============  ==========================  ==========================
-Item            Release 1.0                 Release 1.1
-==============  ==========================  ==========================
-RTL             commit 351815d, run R11     commit 351815d
-Release commit  4c09daf, run R12            51cf6a9, run R15
-Die             144.18 x 103.68 um          141.48 x 101.52 um
-Core            142.02 x 101.52 um          139.32 x 99.36 um
-Die area        14,949 um2                  14,363 um2
-Utilization     51.9%                       54.1%
-FFE_TAPS        7                           7
-==============  ==========================  ==========================
+==============  ========================  ========================  ========================
+Item            Release 1.0               Release 1.1               Release 2.0
+==============  ========================  ========================  ========================
+Core clock      800 MHz                   800 MHz                   1.0 GHz
+RTL             commit 351815d, run R11   commit 351815d            commit 834796e, run R17
+Release commit  4c09daf, run R12          51cf6a9, run R15          RELEASE_COMMIT, run R19
+Die             144.18 x 103.68 um        141.48 x 101.52 um        144.18 x 102.06 um
+Core            142.02 x 101.52 um        139.32 x 99.36 um         142.02 x 99.90 um
+Die area        14,949 um2                14,363 um2                14,715 um2
+Utilization     51.9%                     54.1%                     54.1%, spares included
+FFE_TAPS        7                         7                         7
+==============  ========================  ========================  ========================
 
 9 Verification
 ==============

@@ -48,15 +48,20 @@ foreach inst [$block getInsts] {
     dict set groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0]
   }
   lassign [dict get $groups $group] lx ly ux uy free
+  # A spare is free while its data inputs are on a tie cell
   if {$kind ne "tie"} {
-    set loaded 0
+    set used 0
     foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+        continue
+      }
       set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-        set loaded 1
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        set used 1
       }
     }
-    incr free [expr {!$loaded}]
+    incr free [expr {!$used}]
   }
   dict set groups $group [list [expr {min($lx, [$box xMin])}] [expr {min($ly, [$box yMin])}] \
     [expr {max($ux, [$box xMax])}] [expr {max($uy, [$box yMax])}] $free]
@@ -128,9 +133,10 @@ set text [subst {.. ============================================================
 The block carries [format %d $spare_count] spare cells for metal-only ECOs, in [dict size $groups] groups spread over
 the core clear of the memories, their halos and the corner keep-out. Each
 group holds the cells listed in the following table, and its tie cell holds
-every input of its free spares low. The spare gates and tie cells are
-dont_touch. The spare flops are clocked from clk, are sinks of its tree, and
-are on no scan chain. Spares and ties cover [format %.1f $total_area] um2, which is
+every data input of its free spares low. The spare gates and tie cells are
+dont_touch. The spare flops are scan flops in the chains of their clock,
+dffc on clk in every group and dffh on hclk in the groups over the AHB
+slave. Spares and ties cover [format %.1f $total_area] um2, which is
 [format %.2f [expr {100 * $total_area / $core_area}]] points of the core's utilization.
 
 [rst_table {Kind Master Cells {Area each (um2)} {Area (um2)}} $kind_rows]
