@@ -3,330 +3,330 @@
 
 [power]
 sources.VDD = [
-  ["M9", 29.650, 13.600],
-  ["M9", 29.650, 15.600],
-  ["M9", 29.650, 17.600],
-  ["M9", 29.650, 19.600],
-  ["M9", 29.650, 21.600],
-  ["M9", 29.650, 23.600],
-  ["M9", 29.650, 25.600],
-  ["M9", 29.650, 27.600],
-  ["M9", 29.650, 29.600],
-  ["M9", 72.850, 13.600],
-  ["M9", 72.850, 15.600],
-  ["M9", 72.850, 17.600],
-  ["M9", 72.850, 19.600],
-  ["M9", 72.850, 21.600],
-  ["M9", 72.850, 23.600],
-  ["M9", 72.850, 25.600],
-  ["M9", 72.850, 27.600],
-  ["M9", 72.850, 29.600],
-  ["M9", 116.050, 13.600],
-  ["M9", 116.050, 15.600],
-  ["M9", 116.050, 17.600],
-  ["M9", 116.050, 19.600],
-  ["M9", 116.050, 21.600],
-  ["M9", 116.050, 23.600],
-  ["M9", 116.050, 25.600],
-  ["M9", 116.050, 27.600],
-  ["M9", 116.050, 29.600],
-  ["M9", 8.050, 35.200],
-  ["M9", 8.050, 37.200],
-  ["M9", 8.050, 39.200],
-  ["M9", 8.050, 41.200],
-  ["M9", 8.050, 43.200],
-  ["M9", 8.050, 45.200],
-  ["M9", 8.050, 47.200],
-  ["M9", 8.050, 49.200],
-  ["M9", 8.050, 51.200],
-  ["M9", 51.250, 35.200],
-  ["M9", 51.250, 37.200],
-  ["M9", 51.250, 39.200],
-  ["M9", 51.250, 41.200],
-  ["M9", 51.250, 43.200],
-  ["M9", 51.250, 45.200],
-  ["M9", 51.250, 47.200],
-  ["M9", 51.250, 49.200],
-  ["M9", 51.250, 51.200],
-  ["M9", 94.450, 35.200],
-  ["M9", 94.450, 37.200],
-  ["M9", 94.450, 39.200],
-  ["M9", 94.450, 41.200],
-  ["M9", 94.450, 43.200],
-  ["M9", 94.450, 45.200],
-  ["M9", 94.450, 47.200],
-  ["M9", 94.450, 49.200],
-  ["M9", 94.450, 51.200],
-  ["M9", 29.650, 56.800],
-  ["M9", 29.650, 58.800],
-  ["M9", 29.650, 60.800],
-  ["M9", 29.650, 62.800],
-  ["M9", 29.650, 64.800],
-  ["M9", 29.650, 66.800],
-  ["M9", 29.650, 68.800],
-  ["M9", 29.650, 70.800],
-  ["M9", 29.650, 72.800],
-  ["M9", 72.850, 56.800],
-  ["M9", 72.850, 58.800],
-  ["M9", 72.850, 60.800],
-  ["M9", 72.850, 62.800],
-  ["M9", 72.850, 64.800],
-  ["M9", 72.850, 66.800],
-  ["M9", 72.850, 68.800],
-  ["M9", 72.850, 70.800],
-  ["M9", 72.850, 72.800],
-  ["M9", 116.050, 56.800],
-  ["M9", 116.050, 58.800],
-  ["M9", 116.050, 60.800],
-  ["M9", 116.050, 62.800],
-  ["M9", 116.050, 64.800],
-  ["M9", 116.050, 66.800],
-  ["M9", 116.050, 68.800],
-  ["M9", 116.050, 70.800],
-  ["M9", 116.050, 72.800],
-  ["M9", 8.050, 78.400],
-  ["M9", 8.050, 80.400],
-  ["M9", 8.050, 82.400],
-  ["M9", 8.050, 84.400],
-  ["M9", 8.050, 86.400],
-  ["M9", 8.050, 88.400],
-  ["M9", 8.050, 90.400],
-  ["M9", 8.050, 92.400],
-  ["M9", 8.050, 94.400],
-  ["M9", 51.250, 78.400],
-  ["M9", 51.250, 80.400],
-  ["M9", 51.250, 82.400],
-  ["M9", 51.250, 84.400],
-  ["M9", 51.250, 86.400],
-  ["M9", 51.250, 88.400],
-  ["M9", 51.250, 90.400],
-  ["M9", 51.250, 92.400],
-  ["M9", 51.250, 94.400],
-  ["M9", 94.450, 78.400],
-  ["M9", 94.450, 80.400],
-  ["M9", 94.450, 82.400],
-  ["M9", 94.450, 84.400],
-  ["M9", 94.450, 86.400],
-  ["M9", 94.450, 88.400],
-  ["M9", 94.450, 90.400],
-  ["M9", 94.450, 92.400],
-  ["M9", 94.450, 94.400]
+  ["M9", 32.350, 13.600],
+  ["M9", 32.350, 15.600],
+  ["M9", 32.350, 17.600],
+  ["M9", 32.350, 19.600],
+  ["M9", 32.350, 21.600],
+  ["M9", 32.350, 23.600],
+  ["M9", 32.350, 25.600],
+  ["M9", 32.350, 27.600],
+  ["M9", 32.350, 29.600],
+  ["M9", 75.550, 13.600],
+  ["M9", 75.550, 15.600],
+  ["M9", 75.550, 17.600],
+  ["M9", 75.550, 19.600],
+  ["M9", 75.550, 21.600],
+  ["M9", 75.550, 23.600],
+  ["M9", 75.550, 25.600],
+  ["M9", 75.550, 27.600],
+  ["M9", 75.550, 29.600],
+  ["M9", 118.750, 13.600],
+  ["M9", 118.750, 15.600],
+  ["M9", 118.750, 17.600],
+  ["M9", 118.750, 19.600],
+  ["M9", 118.750, 21.600],
+  ["M9", 118.750, 23.600],
+  ["M9", 118.750, 25.600],
+  ["M9", 118.750, 27.600],
+  ["M9", 118.750, 29.600],
+  ["M9", 10.750, 35.200],
+  ["M9", 10.750, 37.200],
+  ["M9", 10.750, 39.200],
+  ["M9", 10.750, 41.200],
+  ["M9", 10.750, 43.200],
+  ["M9", 10.750, 45.200],
+  ["M9", 10.750, 47.200],
+  ["M9", 10.750, 49.200],
+  ["M9", 10.750, 51.200],
+  ["M9", 53.950, 35.200],
+  ["M9", 53.950, 37.200],
+  ["M9", 53.950, 39.200],
+  ["M9", 53.950, 41.200],
+  ["M9", 53.950, 43.200],
+  ["M9", 53.950, 45.200],
+  ["M9", 53.950, 47.200],
+  ["M9", 53.950, 49.200],
+  ["M9", 53.950, 51.200],
+  ["M9", 97.150, 35.200],
+  ["M9", 97.150, 37.200],
+  ["M9", 97.150, 39.200],
+  ["M9", 97.150, 41.200],
+  ["M9", 97.150, 43.200],
+  ["M9", 97.150, 45.200],
+  ["M9", 97.150, 47.200],
+  ["M9", 97.150, 49.200],
+  ["M9", 97.150, 51.200],
+  ["M9", 32.350, 56.800],
+  ["M9", 32.350, 58.800],
+  ["M9", 32.350, 60.800],
+  ["M9", 32.350, 62.800],
+  ["M9", 32.350, 64.800],
+  ["M9", 32.350, 66.800],
+  ["M9", 32.350, 68.800],
+  ["M9", 32.350, 70.800],
+  ["M9", 32.350, 72.800],
+  ["M9", 75.550, 56.800],
+  ["M9", 75.550, 58.800],
+  ["M9", 75.550, 60.800],
+  ["M9", 75.550, 62.800],
+  ["M9", 75.550, 64.800],
+  ["M9", 75.550, 66.800],
+  ["M9", 75.550, 68.800],
+  ["M9", 75.550, 70.800],
+  ["M9", 75.550, 72.800],
+  ["M9", 118.750, 56.800],
+  ["M9", 118.750, 58.800],
+  ["M9", 118.750, 60.800],
+  ["M9", 118.750, 62.800],
+  ["M9", 118.750, 64.800],
+  ["M9", 118.750, 66.800],
+  ["M9", 118.750, 68.800],
+  ["M9", 118.750, 70.800],
+  ["M9", 118.750, 72.800],
+  ["M9", 10.750, 78.400],
+  ["M9", 10.750, 80.400],
+  ["M9", 10.750, 82.400],
+  ["M9", 10.750, 84.400],
+  ["M9", 10.750, 86.400],
+  ["M9", 10.750, 88.400],
+  ["M9", 10.750, 90.400],
+  ["M9", 10.750, 92.400],
+  ["M9", 10.750, 94.400],
+  ["M9", 53.950, 78.400],
+  ["M9", 53.950, 80.400],
+  ["M9", 53.950, 82.400],
+  ["M9", 53.950, 84.400],
+  ["M9", 53.950, 86.400],
+  ["M9", 53.950, 88.400],
+  ["M9", 53.950, 90.400],
+  ["M9", 53.950, 92.400],
+  ["M9", 53.950, 94.400],
+  ["M9", 97.150, 78.400],
+  ["M9", 97.150, 80.400],
+  ["M9", 97.150, 82.400],
+  ["M9", 97.150, 84.400],
+  ["M9", 97.150, 86.400],
+  ["M9", 97.150, 88.400],
+  ["M9", 97.150, 90.400],
+  ["M9", 97.150, 92.400],
+  ["M9", 97.150, 94.400]
 ]
 sources.VSS = [
-  ["M9", 4.450, 13.600],
-  ["M9", 4.450, 15.600],
-  ["M9", 4.450, 17.600],
-  ["M9", 4.450, 19.600],
-  ["M9", 4.450, 21.600],
-  ["M9", 4.450, 23.600],
-  ["M9", 4.450, 25.600],
-  ["M9", 4.450, 27.600],
-  ["M9", 4.450, 29.600],
-  ["M9", 15.250, 13.600],
-  ["M9", 15.250, 15.600],
-  ["M9", 15.250, 17.600],
-  ["M9", 15.250, 19.600],
-  ["M9", 15.250, 21.600],
-  ["M9", 15.250, 23.600],
-  ["M9", 15.250, 25.600],
-  ["M9", 15.250, 27.600],
-  ["M9", 15.250, 29.600],
-  ["M9", 47.650, 13.600],
-  ["M9", 47.650, 15.600],
-  ["M9", 47.650, 17.600],
-  ["M9", 47.650, 19.600],
-  ["M9", 47.650, 21.600],
-  ["M9", 47.650, 23.600],
-  ["M9", 47.650, 25.600],
-  ["M9", 47.650, 27.600],
-  ["M9", 47.650, 29.600],
-  ["M9", 58.450, 13.600],
-  ["M9", 58.450, 15.600],
-  ["M9", 58.450, 17.600],
-  ["M9", 58.450, 19.600],
-  ["M9", 58.450, 21.600],
-  ["M9", 58.450, 23.600],
-  ["M9", 58.450, 25.600],
-  ["M9", 58.450, 27.600],
-  ["M9", 58.450, 29.600],
-  ["M9", 90.850, 13.600],
-  ["M9", 90.850, 15.600],
-  ["M9", 90.850, 17.600],
-  ["M9", 90.850, 19.600],
-  ["M9", 90.850, 21.600],
-  ["M9", 90.850, 23.600],
-  ["M9", 90.850, 25.600],
-  ["M9", 90.850, 27.600],
-  ["M9", 90.850, 29.600],
-  ["M9", 101.650, 13.600],
-  ["M9", 101.650, 15.600],
-  ["M9", 101.650, 17.600],
-  ["M9", 101.650, 19.600],
-  ["M9", 101.650, 21.600],
-  ["M9", 101.650, 23.600],
-  ["M9", 101.650, 25.600],
-  ["M9", 101.650, 27.600],
-  ["M9", 101.650, 29.600],
-  ["M9", 26.050, 35.200],
-  ["M9", 26.050, 37.200],
-  ["M9", 26.050, 39.200],
-  ["M9", 26.050, 41.200],
-  ["M9", 26.050, 43.200],
-  ["M9", 26.050, 45.200],
-  ["M9", 26.050, 47.200],
-  ["M9", 26.050, 49.200],
-  ["M9", 26.050, 51.200],
-  ["M9", 36.850, 35.200],
-  ["M9", 36.850, 37.200],
-  ["M9", 36.850, 39.200],
-  ["M9", 36.850, 41.200],
-  ["M9", 36.850, 43.200],
-  ["M9", 36.850, 45.200],
-  ["M9", 36.850, 47.200],
-  ["M9", 36.850, 49.200],
-  ["M9", 36.850, 51.200],
-  ["M9", 69.250, 35.200],
-  ["M9", 69.250, 37.200],
-  ["M9", 69.250, 39.200],
-  ["M9", 69.250, 41.200],
-  ["M9", 69.250, 43.200],
-  ["M9", 69.250, 45.200],
-  ["M9", 69.250, 47.200],
-  ["M9", 69.250, 49.200],
-  ["M9", 69.250, 51.200],
-  ["M9", 80.050, 35.200],
-  ["M9", 80.050, 37.200],
-  ["M9", 80.050, 39.200],
-  ["M9", 80.050, 41.200],
-  ["M9", 80.050, 43.200],
-  ["M9", 80.050, 45.200],
-  ["M9", 80.050, 47.200],
-  ["M9", 80.050, 49.200],
-  ["M9", 80.050, 51.200],
-  ["M9", 112.450, 35.200],
-  ["M9", 112.450, 37.200],
-  ["M9", 112.450, 39.200],
-  ["M9", 112.450, 41.200],
-  ["M9", 112.450, 43.200],
-  ["M9", 112.450, 45.200],
-  ["M9", 112.450, 47.200],
-  ["M9", 112.450, 49.200],
-  ["M9", 112.450, 51.200],
-  ["M9", 123.250, 35.200],
-  ["M9", 123.250, 37.200],
-  ["M9", 123.250, 39.200],
-  ["M9", 123.250, 41.200],
-  ["M9", 123.250, 43.200],
-  ["M9", 123.250, 45.200],
-  ["M9", 123.250, 47.200],
-  ["M9", 123.250, 49.200],
-  ["M9", 123.250, 51.200],
-  ["M9", 4.450, 56.800],
-  ["M9", 4.450, 58.800],
-  ["M9", 4.450, 60.800],
-  ["M9", 4.450, 62.800],
-  ["M9", 4.450, 64.800],
-  ["M9", 4.450, 66.800],
-  ["M9", 4.450, 68.800],
-  ["M9", 4.450, 70.800],
-  ["M9", 4.450, 72.800],
-  ["M9", 15.250, 56.800],
-  ["M9", 15.250, 58.800],
-  ["M9", 15.250, 60.800],
-  ["M9", 15.250, 62.800],
-  ["M9", 15.250, 64.800],
-  ["M9", 15.250, 66.800],
-  ["M9", 15.250, 68.800],
-  ["M9", 15.250, 70.800],
-  ["M9", 15.250, 72.800],
-  ["M9", 47.650, 56.800],
-  ["M9", 47.650, 58.800],
-  ["M9", 47.650, 60.800],
-  ["M9", 47.650, 62.800],
-  ["M9", 47.650, 64.800],
-  ["M9", 47.650, 66.800],
-  ["M9", 47.650, 68.800],
-  ["M9", 47.650, 70.800],
-  ["M9", 47.650, 72.800],
-  ["M9", 58.450, 56.800],
-  ["M9", 58.450, 58.800],
-  ["M9", 58.450, 60.800],
-  ["M9", 58.450, 62.800],
-  ["M9", 58.450, 64.800],
-  ["M9", 58.450, 66.800],
-  ["M9", 58.450, 68.800],
-  ["M9", 58.450, 70.800],
-  ["M9", 58.450, 72.800],
-  ["M9", 90.850, 56.800],
-  ["M9", 90.850, 58.800],
-  ["M9", 90.850, 60.800],
-  ["M9", 90.850, 62.800],
-  ["M9", 90.850, 64.800],
-  ["M9", 90.850, 66.800],
-  ["M9", 90.850, 68.800],
-  ["M9", 90.850, 70.800],
-  ["M9", 90.850, 72.800],
-  ["M9", 101.650, 56.800],
-  ["M9", 101.650, 58.800],
-  ["M9", 101.650, 60.800],
-  ["M9", 101.650, 62.800],
-  ["M9", 101.650, 64.800],
-  ["M9", 101.650, 66.800],
-  ["M9", 101.650, 68.800],
-  ["M9", 101.650, 70.800],
-  ["M9", 101.650, 72.800],
-  ["M9", 26.050, 78.400],
-  ["M9", 26.050, 80.400],
-  ["M9", 26.050, 82.400],
-  ["M9", 26.050, 84.400],
-  ["M9", 26.050, 86.400],
-  ["M9", 26.050, 88.400],
-  ["M9", 26.050, 90.400],
-  ["M9", 26.050, 92.400],
-  ["M9", 26.050, 94.400],
-  ["M9", 36.850, 78.400],
-  ["M9", 36.850, 80.400],
-  ["M9", 36.850, 82.400],
-  ["M9", 36.850, 84.400],
-  ["M9", 36.850, 86.400],
-  ["M9", 36.850, 88.400],
-  ["M9", 36.850, 90.400],
-  ["M9", 36.850, 92.400],
-  ["M9", 36.850, 94.400],
-  ["M9", 69.250, 78.400],
-  ["M9", 69.250, 80.400],
-  ["M9", 69.250, 82.400],
-  ["M9", 69.250, 84.400],
-  ["M9", 69.250, 86.400],
-  ["M9", 69.250, 88.400],
-  ["M9", 69.250, 90.400],
-  ["M9", 69.250, 92.400],
-  ["M9", 69.250, 94.400],
-  ["M9", 80.050, 78.400],
-  ["M9", 80.050, 80.400],
-  ["M9", 80.050, 82.400],
-  ["M9", 80.050, 84.400],
-  ["M9", 80.050, 86.400],
-  ["M9", 80.050, 88.400],
-  ["M9", 80.050, 90.400],
-  ["M9", 80.050, 92.400],
-  ["M9", 80.050, 94.400],
-  ["M9", 112.450, 78.400],
-  ["M9", 112.450, 80.400],
-  ["M9", 112.450, 82.400],
-  ["M9", 112.450, 84.400],
-  ["M9", 112.450, 86.400],
-  ["M9", 112.450, 88.400],
-  ["M9", 112.450, 90.400],
-  ["M9", 112.450, 92.400],
-  ["M9", 112.450, 94.400],
-  ["M9", 123.250, 78.400],
-  ["M9", 123.250, 80.400],
-  ["M9", 123.250, 82.400],
-  ["M9", 123.250, 84.400],
-  ["M9", 123.250, 86.400],
-  ["M9", 123.250, 88.400],
-  ["M9", 123.250, 90.400],
-  ["M9", 123.250, 92.400],
-  ["M9", 123.250, 94.400]
+  ["M9", 7.150, 13.600],
+  ["M9", 7.150, 15.600],
+  ["M9", 7.150, 17.600],
+  ["M9", 7.150, 19.600],
+  ["M9", 7.150, 21.600],
+  ["M9", 7.150, 23.600],
+  ["M9", 7.150, 25.600],
+  ["M9", 7.150, 27.600],
+  ["M9", 7.150, 29.600],
+  ["M9", 17.950, 13.600],
+  ["M9", 17.950, 15.600],
+  ["M9", 17.950, 17.600],
+  ["M9", 17.950, 19.600],
+  ["M9", 17.950, 21.600],
+  ["M9", 17.950, 23.600],
+  ["M9", 17.950, 25.600],
+  ["M9", 17.950, 27.600],
+  ["M9", 17.950, 29.600],
+  ["M9", 50.350, 13.600],
+  ["M9", 50.350, 15.600],
+  ["M9", 50.350, 17.600],
+  ["M9", 50.350, 19.600],
+  ["M9", 50.350, 21.600],
+  ["M9", 50.350, 23.600],
+  ["M9", 50.350, 25.600],
+  ["M9", 50.350, 27.600],
+  ["M9", 50.350, 29.600],
+  ["M9", 61.150, 13.600],
+  ["M9", 61.150, 15.600],
+  ["M9", 61.150, 17.600],
+  ["M9", 61.150, 19.600],
+  ["M9", 61.150, 21.600],
+  ["M9", 61.150, 23.600],
+  ["M9", 61.150, 25.600],
+  ["M9", 61.150, 27.600],
+  ["M9", 61.150, 29.600],
+  ["M9", 93.550, 13.600],
+  ["M9", 93.550, 15.600],
+  ["M9", 93.550, 17.600],
+  ["M9", 93.550, 19.600],
+  ["M9", 93.550, 21.600],
+  ["M9", 93.550, 23.600],
+  ["M9", 93.550, 25.600],
+  ["M9", 93.550, 27.600],
+  ["M9", 93.550, 29.600],
+  ["M9", 104.350, 13.600],
+  ["M9", 104.350, 15.600],
+  ["M9", 104.350, 17.600],
+  ["M9", 104.350, 19.600],
+  ["M9", 104.350, 21.600],
+  ["M9", 104.350, 23.600],
+  ["M9", 104.350, 25.600],
+  ["M9", 104.350, 27.600],
+  ["M9", 104.350, 29.600],
+  ["M9", 28.750, 35.200],
+  ["M9", 28.750, 37.200],
+  ["M9", 28.750, 39.200],
+  ["M9", 28.750, 41.200],
+  ["M9", 28.750, 43.200],
+  ["M9", 28.750, 45.200],
+  ["M9", 28.750, 47.200],
+  ["M9", 28.750, 49.200],
+  ["M9", 28.750, 51.200],
+  ["M9", 39.550, 35.200],
+  ["M9", 39.550, 37.200],
+  ["M9", 39.550, 39.200],
+  ["M9", 39.550, 41.200],
+  ["M9", 39.550, 43.200],
+  ["M9", 39.550, 45.200],
+  ["M9", 39.550, 47.200],
+  ["M9", 39.550, 49.200],
+  ["M9", 39.550, 51.200],
+  ["M9", 71.950, 35.200],
+  ["M9", 71.950, 37.200],
+  ["M9", 71.950, 39.200],
+  ["M9", 71.950, 41.200],
+  ["M9", 71.950, 43.200],
+  ["M9", 71.950, 45.200],
+  ["M9", 71.950, 47.200],
+  ["M9", 71.950, 49.200],
+  ["M9", 71.950, 51.200],
+  ["M9", 82.750, 35.200],
+  ["M9", 82.750, 37.200],
+  ["M9", 82.750, 39.200],
+  ["M9", 82.750, 41.200],
+  ["M9", 82.750, 43.200],
+  ["M9", 82.750, 45.200],
+  ["M9", 82.750, 47.200],
+  ["M9", 82.750, 49.200],
+  ["M9", 82.750, 51.200],
+  ["M9", 115.150, 35.200],
+  ["M9", 115.150, 37.200],
+  ["M9", 115.150, 39.200],
+  ["M9", 115.150, 41.200],
+  ["M9", 115.150, 43.200],
+  ["M9", 115.150, 45.200],
+  ["M9", 115.150, 47.200],
+  ["M9", 115.150, 49.200],
+  ["M9", 115.150, 51.200],
+  ["M9", 125.950, 35.200],
+  ["M9", 125.950, 37.200],
+  ["M9", 125.950, 39.200],
+  ["M9", 125.950, 41.200],
+  ["M9", 125.950, 43.200],
+  ["M9", 125.950, 45.200],
+  ["M9", 125.950, 47.200],
+  ["M9", 125.950, 49.200],
+  ["M9", 125.950, 51.200],
+  ["M9", 7.150, 56.800],
+  ["M9", 7.150, 58.800],
+  ["M9", 7.150, 60.800],
+  ["M9", 7.150, 62.800],
+  ["M9", 7.150, 64.800],
+  ["M9", 7.150, 66.800],
+  ["M9", 7.150, 68.800],
+  ["M9", 7.150, 70.800],
+  ["M9", 7.150, 72.800],
+  ["M9", 17.950, 56.800],
+  ["M9", 17.950, 58.800],
+  ["M9", 17.950, 60.800],
+  ["M9", 17.950, 62.800],
+  ["M9", 17.950, 64.800],
+  ["M9", 17.950, 66.800],
+  ["M9", 17.950, 68.800],
+  ["M9", 17.950, 70.800],
+  ["M9", 17.950, 72.800],
+  ["M9", 50.350, 56.800],
+  ["M9", 50.350, 58.800],
+  ["M9", 50.350, 60.800],
+  ["M9", 50.350, 62.800],
+  ["M9", 50.350, 64.800],
+  ["M9", 50.350, 66.800],
+  ["M9", 50.350, 68.800],
+  ["M9", 50.350, 70.800],
+  ["M9", 50.350, 72.800],
+  ["M9", 61.150, 56.800],
+  ["M9", 61.150, 58.800],
+  ["M9", 61.150, 60.800],
+  ["M9", 61.150, 62.800],
+  ["M9", 61.150, 64.800],
+  ["M9", 61.150, 66.800],
+  ["M9", 61.150, 68.800],
+  ["M9", 61.150, 70.800],
+  ["M9", 61.150, 72.800],
+  ["M9", 93.550, 56.800],
+  ["M9", 93.550, 58.800],
+  ["M9", 93.550, 60.800],
+  ["M9", 93.550, 62.800],
+  ["M9", 93.550, 64.800],
+  ["M9", 93.550, 66.800],
+  ["M9", 93.550, 68.800],
+  ["M9", 93.550, 70.800],
+  ["M9", 93.550, 72.800],
+  ["M9", 104.350, 56.800],
+  ["M9", 104.350, 58.800],
+  ["M9", 104.350, 60.800],
+  ["M9", 104.350, 62.800],
+  ["M9", 104.350, 64.800],
+  ["M9", 104.350, 66.800],
+  ["M9", 104.350, 68.800],
+  ["M9", 104.350, 70.800],
+  ["M9", 104.350, 72.800],
+  ["M9", 28.750, 78.400],
+  ["M9", 28.750, 80.400],
+  ["M9", 28.750, 82.400],
+  ["M9", 28.750, 84.400],
+  ["M9", 28.750, 86.400],
+  ["M9", 28.750, 88.400],
+  ["M9", 28.750, 90.400],
+  ["M9", 28.750, 92.400],
+  ["M9", 28.750, 94.400],
+  ["M9", 39.550, 78.400],
+  ["M9", 39.550, 80.400],
+  ["M9", 39.550, 82.400],
+  ["M9", 39.550, 84.400],
+  ["M9", 39.550, 86.400],
+  ["M9", 39.550, 88.400],
+  ["M9", 39.550, 90.400],
+  ["M9", 39.550, 92.400],
+  ["M9", 39.550, 94.400],
+  ["M9", 71.950, 78.400],
+  ["M9", 71.950, 80.400],
+  ["M9", 71.950, 82.400],
+  ["M9", 71.950, 84.400],
+  ["M9", 71.950, 86.400],
+  ["M9", 71.950, 88.400],
+  ["M9", 71.950, 90.400],
+  ["M9", 71.950, 92.400],
+  ["M9", 71.950, 94.400],
+  ["M9", 82.750, 78.400],
+  ["M9", 82.750, 80.400],
+  ["M9", 82.750, 82.400],
+  ["M9", 82.750, 84.400],
+  ["M9", 82.750, 86.400],
+  ["M9", 82.750, 88.400],
+  ["M9", 82.750, 90.400],
+  ["M9", 82.750, 92.400],
+  ["M9", 82.750, 94.400],
+  ["M9", 115.150, 78.400],
+  ["M9", 115.150, 80.400],
+  ["M9", 115.150, 82.400],
+  ["M9", 115.150, 84.400],
+  ["M9", 115.150, 86.400],
+  ["M9", 115.150, 88.400],
+  ["M9", 115.150, 90.400],
+  ["M9", 115.150, 92.400],
+  ["M9", 115.150, 94.400],
+  ["M9", 125.950, 78.400],
+  ["M9", 125.950, 80.400],
+  ["M9", 125.950, 82.400],
+  ["M9", 125.950, 84.400],
+  ["M9", 125.950, 86.400],
+  ["M9", 125.950, 88.400],
+  ["M9", 125.950, 90.400],
+  ["M9", 125.950, 92.400],
+  ["M9", 125.950, 94.400]
 ]

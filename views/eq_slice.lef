@@ -9,13 +9,13 @@ END UNITS
 MACRO eq_slice
   FOREIGN eq_slice 0 0 ;
   CLASS BLOCK ;
-  SIZE 141.48 BY 101.52 ;
+  SIZE 144.18 BY 102.06 ;
   PIN ahb_haddr[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  27.984 0 28.008 0.192 ;
+        RECT  29.376 0 29.4 0.192 ;
     END
   END ahb_haddr[0]
   PIN ahb_haddr[10]
@@ -23,7 +23,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  32.784 0 32.808 0.192 ;
+        RECT  34.176 0 34.2 0.192 ;
     END
   END ahb_haddr[10]
   PIN ahb_haddr[11]
@@ -31,7 +31,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  33.264 0 33.288 0.192 ;
+        RECT  34.656 0 34.68 0.192 ;
     END
   END ahb_haddr[11]
   PIN ahb_haddr[1]
@@ -39,7 +39,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  28.464 0 28.488 0.192 ;
+        RECT  29.856 0 29.88 0.192 ;
     END
   END ahb_haddr[1]
   PIN ahb_haddr[2]
@@ -47,7 +47,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  28.944 0 28.968 0.192 ;
+        RECT  30.336 0 30.36 0.192 ;
     END
   END ahb_haddr[2]
   PIN ahb_haddr[3]
@@ -55,7 +55,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  29.424 0 29.448 0.192 ;
+        RECT  30.816 0 30.84 0.192 ;
     END
   END ahb_haddr[3]
   PIN ahb_haddr[4]
@@ -63,7 +63,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  29.904 0 29.928 0.192 ;
+        RECT  31.296 0 31.32 0.192 ;
     END
   END ahb_haddr[4]
   PIN ahb_haddr[5]
@@ -71,7 +71,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  30.384 0 30.408 0.192 ;
+        RECT  31.776 0 31.8 0.192 ;
     END
   END ahb_haddr[5]
   PIN ahb_haddr[6]
@@ -79,7 +79,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  30.864 0 30.888 0.192 ;
+        RECT  32.256 0 32.28 0.192 ;
     END
   END ahb_haddr[6]
   PIN ahb_haddr[7]
@@ -87,7 +87,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.344 0 31.368 0.192 ;
+        RECT  32.736 0 32.76 0.192 ;
     END
   END ahb_haddr[7]
   PIN ahb_haddr[8]
@@ -95,7 +95,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.824 0 31.848 0.192 ;
+        RECT  33.216 0 33.24 0.192 ;
     END
   END ahb_haddr[8]
   PIN ahb_haddr[9]
@@ -103,7 +103,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  32.304 0 32.328 0.192 ;
+        RECT  33.696 0 33.72 0.192 ;
     END
   END ahb_haddr[9]
   PIN ahb_hrdata[0]
@@ -111,7 +111,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  33.744 0 33.768 0.192 ;
+        RECT  35.136 0 35.16 0.192 ;
     END
   END ahb_hrdata[0]
   PIN ahb_hrdata[10]
@@ -119,7 +119,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  38.544 0 38.568 0.192 ;
+        RECT  39.936 0 39.96 0.192 ;
     END
   END ahb_hrdata[10]
   PIN ahb_hrdata[11]
@@ -127,7 +127,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  39.024 0 39.048 0.192 ;
+        RECT  40.416 0 40.44 0.192 ;
     END
   END ahb_hrdata[11]
   PIN ahb_hrdata[12]
@@ -135,7 +135,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  39.504 0 39.528 0.192 ;
+        RECT  40.896 0 40.92 0.192 ;
     END
   END ahb_hrdata[12]
   PIN ahb_hrdata[13]
@@ -143,7 +143,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  39.984 0 40.008 0.192 ;
+        RECT  41.376 0 41.4 0.192 ;
     END
   END ahb_hrdata[13]
   PIN ahb_hrdata[14]
@@ -151,7 +151,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  40.464 0 40.488 0.192 ;
+        RECT  41.856 0 41.88 0.192 ;
     END
   END ahb_hrdata[14]
   PIN ahb_hrdata[15]
@@ -159,7 +159,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  40.944 0 40.968 0.192 ;
+        RECT  42.336 0 42.36 0.192 ;
     END
   END ahb_hrdata[15]
   PIN ahb_hrdata[16]
@@ -167,7 +167,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  41.424 0 41.448 0.192 ;
+        RECT  42.816 0 42.84 0.192 ;
     END
   END ahb_hrdata[16]
   PIN ahb_hrdata[17]
@@ -175,7 +175,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  41.904 0 41.928 0.192 ;
+        RECT  43.296 0 43.32 0.192 ;
     END
   END ahb_hrdata[17]
   PIN ahb_hrdata[18]
@@ -183,7 +183,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  42.384 0 42.408 0.192 ;
+        RECT  43.776 0 43.8 0.192 ;
     END
   END ahb_hrdata[18]
   PIN ahb_hrdata[19]
@@ -191,7 +191,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  42.864 0 42.888 0.192 ;
+        RECT  44.256 0 44.28 0.192 ;
     END
   END ahb_hrdata[19]
   PIN ahb_hrdata[1]
@@ -199,7 +199,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  34.224 0 34.248 0.192 ;
+        RECT  35.616 0 35.64 0.192 ;
     END
   END ahb_hrdata[1]
   PIN ahb_hrdata[20]
@@ -207,7 +207,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  43.344 0 43.368 0.192 ;
+        RECT  44.736 0 44.76 0.192 ;
     END
   END ahb_hrdata[20]
   PIN ahb_hrdata[21]
@@ -215,7 +215,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  43.824 0 43.848 0.192 ;
+        RECT  45.216 0 45.24 0.192 ;
     END
   END ahb_hrdata[21]
   PIN ahb_hrdata[22]
@@ -223,7 +223,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  44.304 0 44.328 0.192 ;
+        RECT  45.696 0 45.72 0.192 ;
     END
   END ahb_hrdata[22]
   PIN ahb_hrdata[23]
@@ -231,7 +231,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  44.784 0 44.808 0.192 ;
+        RECT  46.176 0 46.2 0.192 ;
     END
   END ahb_hrdata[23]
   PIN ahb_hrdata[24]
@@ -239,7 +239,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  45.264 0 45.288 0.192 ;
+        RECT  46.656 0 46.68 0.192 ;
     END
   END ahb_hrdata[24]
   PIN ahb_hrdata[25]
@@ -247,7 +247,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  45.744 0 45.768 0.192 ;
+        RECT  47.136 0 47.16 0.192 ;
     END
   END ahb_hrdata[25]
   PIN ahb_hrdata[26]
@@ -255,7 +255,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  46.224 0 46.248 0.192 ;
+        RECT  47.616 0 47.64 0.192 ;
     END
   END ahb_hrdata[26]
   PIN ahb_hrdata[27]
@@ -263,7 +263,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  46.704 0 46.728 0.192 ;
+        RECT  48.096 0 48.12 0.192 ;
     END
   END ahb_hrdata[27]
   PIN ahb_hrdata[28]
@@ -271,7 +271,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  47.184 0 47.208 0.192 ;
+        RECT  48.576 0 48.6 0.192 ;
     END
   END ahb_hrdata[28]
   PIN ahb_hrdata[29]
@@ -279,7 +279,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  47.664 0 47.688 0.192 ;
+        RECT  49.056 0 49.08 0.192 ;
     END
   END ahb_hrdata[29]
   PIN ahb_hrdata[2]
@@ -287,7 +287,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  34.704 0 34.728 0.192 ;
+        RECT  36.096 0 36.12 0.192 ;
     END
   END ahb_hrdata[2]
   PIN ahb_hrdata[30]
@@ -295,7 +295,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  48.144 0 48.168 0.192 ;
+        RECT  49.536 0 49.56 0.192 ;
     END
   END ahb_hrdata[30]
   PIN ahb_hrdata[31]
@@ -303,7 +303,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  48.624 0 48.648 0.192 ;
+        RECT  50.016 0 50.04 0.192 ;
     END
   END ahb_hrdata[31]
   PIN ahb_hrdata[3]
@@ -311,7 +311,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  35.184 0 35.208 0.192 ;
+        RECT  36.576 0 36.6 0.192 ;
     END
   END ahb_hrdata[3]
   PIN ahb_hrdata[4]
@@ -319,7 +319,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  35.664 0 35.688 0.192 ;
+        RECT  37.056 0 37.08 0.192 ;
     END
   END ahb_hrdata[4]
   PIN ahb_hrdata[5]
@@ -327,7 +327,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  36.144 0 36.168 0.192 ;
+        RECT  37.536 0 37.56 0.192 ;
     END
   END ahb_hrdata[5]
   PIN ahb_hrdata[6]
@@ -335,7 +335,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  36.624 0 36.648 0.192 ;
+        RECT  38.016 0 38.04 0.192 ;
     END
   END ahb_hrdata[6]
   PIN ahb_hrdata[7]
@@ -343,7 +343,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  37.104 0 37.128 0.192 ;
+        RECT  38.496 0 38.52 0.192 ;
     END
   END ahb_hrdata[7]
   PIN ahb_hrdata[8]
@@ -351,7 +351,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  37.584 0 37.608 0.192 ;
+        RECT  38.976 0 39 0.192 ;
     END
   END ahb_hrdata[8]
   PIN ahb_hrdata[9]
@@ -359,7 +359,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  38.064 0 38.088 0.192 ;
+        RECT  39.456 0 39.48 0.192 ;
     END
   END ahb_hrdata[9]
   PIN ahb_hready
@@ -367,7 +367,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  49.104 0 49.128 0.192 ;
+        RECT  50.496 0 50.52 0.192 ;
     END
   END ahb_hready
   PIN ahb_hreadyout
@@ -375,7 +375,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  49.584 0 49.608 0.192 ;
+        RECT  50.976 0 51 0.192 ;
     END
   END ahb_hreadyout
   PIN ahb_hresp
@@ -383,7 +383,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  50.064 0 50.088 0.192 ;
+        RECT  51.456 0 51.48 0.192 ;
     END
   END ahb_hresp
   PIN ahb_hsel
@@ -391,7 +391,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  50.544 0 50.568 0.192 ;
+        RECT  51.936 0 51.96 0.192 ;
     END
   END ahb_hsel
   PIN ahb_hsize[0]
@@ -399,7 +399,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  51.024 0 51.048 0.192 ;
+        RECT  52.416 0 52.44 0.192 ;
     END
   END ahb_hsize[0]
   PIN ahb_hsize[1]
@@ -407,7 +407,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  51.504 0 51.528 0.192 ;
+        RECT  52.896 0 52.92 0.192 ;
     END
   END ahb_hsize[1]
   PIN ahb_hsize[2]
@@ -415,7 +415,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  51.984 0 52.008 0.192 ;
+        RECT  53.376 0 53.4 0.192 ;
     END
   END ahb_hsize[2]
   PIN ahb_htrans[0]
@@ -423,7 +423,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  52.464 0 52.488 0.192 ;
+        RECT  53.856 0 53.88 0.192 ;
     END
   END ahb_htrans[0]
   PIN ahb_htrans[1]
@@ -431,7 +431,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  52.944 0 52.968 0.192 ;
+        RECT  54.336 0 54.36 0.192 ;
     END
   END ahb_htrans[1]
   PIN ahb_hwdata[0]
@@ -439,7 +439,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  53.424 0 53.448 0.192 ;
+        RECT  54.816 0 54.84 0.192 ;
     END
   END ahb_hwdata[0]
   PIN ahb_hwdata[10]
@@ -447,7 +447,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  58.224 0 58.248 0.192 ;
+        RECT  59.616 0 59.64 0.192 ;
     END
   END ahb_hwdata[10]
   PIN ahb_hwdata[11]
@@ -455,7 +455,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  58.704 0 58.728 0.192 ;
+        RECT  60.096 0 60.12 0.192 ;
     END
   END ahb_hwdata[11]
   PIN ahb_hwdata[12]
@@ -463,7 +463,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.184 0 59.208 0.192 ;
+        RECT  60.576 0 60.6 0.192 ;
     END
   END ahb_hwdata[12]
   PIN ahb_hwdata[13]
@@ -471,7 +471,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.664 0 59.688 0.192 ;
+        RECT  61.056 0 61.08 0.192 ;
     END
   END ahb_hwdata[13]
   PIN ahb_hwdata[14]
@@ -479,7 +479,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  60.144 0 60.168 0.192 ;
+        RECT  61.536 0 61.56 0.192 ;
     END
   END ahb_hwdata[14]
   PIN ahb_hwdata[15]
@@ -487,7 +487,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  60.624 0 60.648 0.192 ;
+        RECT  62.016 0 62.04 0.192 ;
     END
   END ahb_hwdata[15]
   PIN ahb_hwdata[16]
@@ -495,7 +495,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  61.104 0 61.128 0.192 ;
+        RECT  62.496 0 62.52 0.192 ;
     END
   END ahb_hwdata[16]
   PIN ahb_hwdata[17]
@@ -503,7 +503,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  61.584 0 61.608 0.192 ;
+        RECT  62.976 0 63 0.192 ;
     END
   END ahb_hwdata[17]
   PIN ahb_hwdata[18]
@@ -511,7 +511,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  62.064 0 62.088 0.192 ;
+        RECT  63.456 0 63.48 0.192 ;
     END
   END ahb_hwdata[18]
   PIN ahb_hwdata[19]
@@ -519,7 +519,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  62.544 0 62.568 0.192 ;
+        RECT  63.936 0 63.96 0.192 ;
     END
   END ahb_hwdata[19]
   PIN ahb_hwdata[1]
@@ -527,7 +527,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  53.904 0 53.928 0.192 ;
+        RECT  55.296 0 55.32 0.192 ;
     END
   END ahb_hwdata[1]
   PIN ahb_hwdata[20]
@@ -535,7 +535,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  63.024 0 63.048 0.192 ;
+        RECT  64.416 0 64.44 0.192 ;
     END
   END ahb_hwdata[20]
   PIN ahb_hwdata[21]
@@ -543,7 +543,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  63.504 0 63.528 0.192 ;
+        RECT  64.896 0 64.92 0.192 ;
     END
   END ahb_hwdata[21]
   PIN ahb_hwdata[22]
@@ -551,7 +551,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  63.984 0 64.008 0.192 ;
+        RECT  65.376 0 65.4 0.192 ;
     END
   END ahb_hwdata[22]
   PIN ahb_hwdata[23]
@@ -559,7 +559,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.464 0 64.488 0.192 ;
+        RECT  65.856 0 65.88 0.192 ;
     END
   END ahb_hwdata[23]
   PIN ahb_hwdata[24]
@@ -567,7 +567,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.944 0 64.968 0.192 ;
+        RECT  66.336 0 66.36 0.192 ;
     END
   END ahb_hwdata[24]
   PIN ahb_hwdata[25]
@@ -575,7 +575,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  65.424 0 65.448 0.192 ;
+        RECT  66.816 0 66.84 0.192 ;
     END
   END ahb_hwdata[25]
   PIN ahb_hwdata[26]
@@ -583,7 +583,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  65.904 0 65.928 0.192 ;
+        RECT  67.296 0 67.32 0.192 ;
     END
   END ahb_hwdata[26]
   PIN ahb_hwdata[27]
@@ -591,7 +591,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  66.384 0 66.408 0.192 ;
+        RECT  67.776 0 67.8 0.192 ;
     END
   END ahb_hwdata[27]
   PIN ahb_hwdata[28]
@@ -599,7 +599,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  66.864 0 66.888 0.192 ;
+        RECT  68.256 0 68.28 0.192 ;
     END
   END ahb_hwdata[28]
   PIN ahb_hwdata[29]
@@ -607,7 +607,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.344 0 67.368 0.192 ;
+        RECT  68.736 0 68.76 0.192 ;
     END
   END ahb_hwdata[29]
   PIN ahb_hwdata[2]
@@ -615,7 +615,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  54.384 0 54.408 0.192 ;
+        RECT  55.776 0 55.8 0.192 ;
     END
   END ahb_hwdata[2]
   PIN ahb_hwdata[30]
@@ -623,7 +623,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.824 0 67.848 0.192 ;
+        RECT  69.216 0 69.24 0.192 ;
     END
   END ahb_hwdata[30]
   PIN ahb_hwdata[31]
@@ -631,7 +631,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.304 0 68.328 0.192 ;
+        RECT  69.696 0 69.72 0.192 ;
     END
   END ahb_hwdata[31]
   PIN ahb_hwdata[3]
@@ -639,7 +639,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  54.864 0 54.888 0.192 ;
+        RECT  56.256 0 56.28 0.192 ;
     END
   END ahb_hwdata[3]
   PIN ahb_hwdata[4]
@@ -647,7 +647,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  55.344 0 55.368 0.192 ;
+        RECT  56.736 0 56.76 0.192 ;
     END
   END ahb_hwdata[4]
   PIN ahb_hwdata[5]
@@ -655,7 +655,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  55.824 0 55.848 0.192 ;
+        RECT  57.216 0 57.24 0.192 ;
     END
   END ahb_hwdata[5]
   PIN ahb_hwdata[6]
@@ -663,7 +663,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  56.304 0 56.328 0.192 ;
+        RECT  57.696 0 57.72 0.192 ;
     END
   END ahb_hwdata[6]
   PIN ahb_hwdata[7]
@@ -671,7 +671,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  56.784 0 56.808 0.192 ;
+        RECT  58.176 0 58.2 0.192 ;
     END
   END ahb_hwdata[7]
   PIN ahb_hwdata[8]
@@ -679,7 +679,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  57.264 0 57.288 0.192 ;
+        RECT  58.656 0 58.68 0.192 ;
     END
   END ahb_hwdata[8]
   PIN ahb_hwdata[9]
@@ -687,7 +687,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  57.744 0 57.768 0.192 ;
+        RECT  59.136 0 59.16 0.192 ;
     END
   END ahb_hwdata[9]
   PIN ahb_hwrite
@@ -695,7 +695,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.784 0 68.808 0.192 ;
+        RECT  70.176 0 70.2 0.192 ;
     END
   END ahb_hwrite
   PIN clk
@@ -703,7 +703,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  70.704 0 70.728 0.192 ;
+        RECT  72.096 0 72.12 0.192 ;
     END
   END clk
   PIN dec_bits[0]
@@ -711,7 +711,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  141.288 46.08 141.48 46.104 ;
+        RECT  143.988 46.608 144.18 46.632 ;
     END
   END dec_bits[0]
   PIN dec_bits[1]
@@ -719,7 +719,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  141.288 47.04 141.48 47.064 ;
+        RECT  143.988 47.568 144.18 47.592 ;
     END
   END dec_bits[1]
   PIN dec_first
@@ -727,7 +727,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  141.288 48 141.48 48.024 ;
+        RECT  143.988 48.528 144.18 48.552 ;
     END
   END dec_first
   PIN dec_last
@@ -735,7 +735,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  141.288 48.96 141.48 48.984 ;
+        RECT  143.988 49.488 144.18 49.512 ;
     END
   END dec_last
   PIN dec_tag[0]
@@ -743,7 +743,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  141.288 49.92 141.48 49.944 ;
+        RECT  143.988 50.448 144.18 50.472 ;
     END
   END dec_tag[0]
   PIN dec_tag[1]
@@ -751,7 +751,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  141.288 50.88 141.48 50.904 ;
+        RECT  143.988 51.408 144.18 51.432 ;
     END
   END dec_tag[1]
   PIN dec_tag[2]
@@ -759,7 +759,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  141.288 51.84 141.48 51.864 ;
+        RECT  143.988 52.368 144.18 52.392 ;
     END
   END dec_tag[2]
   PIN dec_tag[3]
@@ -767,7 +767,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  141.288 52.8 141.48 52.824 ;
+        RECT  143.988 53.328 144.18 53.352 ;
     END
   END dec_tag[3]
   PIN dec_tag[4]
@@ -775,7 +775,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  141.288 53.76 141.48 53.784 ;
+        RECT  143.988 54.288 144.18 54.312 ;
     END
   END dec_tag[4]
   PIN dec_tag[5]
@@ -783,7 +783,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  141.288 54.72 141.48 54.744 ;
+        RECT  143.988 55.248 144.18 55.272 ;
     END
   END dec_tag[5]
   PIN dec_tag[6]
@@ -791,7 +791,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  141.288 55.68 141.48 55.704 ;
+        RECT  143.988 56.208 144.18 56.232 ;
     END
   END dec_tag[6]
   PIN dec_tag[7]
@@ -799,7 +799,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  141.288 56.64 141.48 56.664 ;
+        RECT  143.988 57.168 144.18 57.192 ;
     END
   END dec_tag[7]
   PIN dec_valid
@@ -807,7 +807,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  141.288 57.6 141.48 57.624 ;
+        RECT  143.988 58.128 144.18 58.152 ;
     END
   END dec_valid
   PIN hclk
@@ -815,7 +815,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  26.064 0 26.088 0.192 ;
+        RECT  27.456 0 27.48 0.192 ;
     END
   END hclk
   PIN hresetn
@@ -823,7 +823,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  26.544 0 26.568 0.192 ;
+        RECT  27.936 0 27.96 0.192 ;
     END
   END hresetn
   PIN phase[0]
@@ -831,7 +831,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  21.024 101.328 21.048 101.52 ;
+        RECT  21.024 101.868 21.048 102.06 ;
     END
   END phase[0]
   PIN phase[1]
@@ -839,7 +839,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  21.984 101.328 22.008 101.52 ;
+        RECT  21.984 101.868 22.008 102.06 ;
     END
   END phase[1]
   PIN phase[2]
@@ -847,7 +847,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  22.944 101.328 22.968 101.52 ;
+        RECT  22.944 101.868 22.968 102.06 ;
     END
   END phase[2]
   PIN phase[3]
@@ -855,7 +855,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  23.904 101.328 23.928 101.52 ;
+        RECT  23.904 101.868 23.928 102.06 ;
     END
   END phase[3]
   PIN phase[4]
@@ -863,7 +863,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  24.864 101.328 24.888 101.52 ;
+        RECT  24.864 101.868 24.888 102.06 ;
     END
   END phase[4]
   PIN phase[5]
@@ -871,7 +871,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  25.824 101.328 25.848 101.52 ;
+        RECT  25.824 101.868 25.848 102.06 ;
     END
   END phase[5]
   PIN rst_n
@@ -879,7 +879,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  71.664 0 71.688 0.192 ;
+        RECT  73.056 0 73.08 0.192 ;
     END
   END rst_n
   PIN scan_en
@@ -887,7 +887,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  72.624 0 72.648 0.192 ;
+        RECT  74.016 0 74.04 0.192 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -895,7 +895,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  85.344 0 85.368 0.192 ;
+        RECT  86.832 0 86.856 0.192 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -903,7 +903,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  87.264 0 87.288 0.192 ;
+        RECT  88.752 0 88.776 0.192 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -911,7 +911,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  89.184 0 89.208 0.192 ;
+        RECT  90.672 0 90.696 0.192 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -919,7 +919,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  91.104 0 91.128 0.192 ;
+        RECT  92.592 0 92.616 0.192 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -927,7 +927,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  93.024 0 93.048 0.192 ;
+        RECT  94.512 0 94.536 0.192 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -935,7 +935,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  94.944 0 94.968 0.192 ;
+        RECT  96.432 0 96.456 0.192 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -943,7 +943,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  96.864 0 96.888 0.192 ;
+        RECT  98.352 0 98.376 0.192 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -951,7 +951,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  27.024 0 27.048 0.192 ;
+        RECT  28.416 0 28.44 0.192 ;
     END
   END scan_in[7]
   PIN scan_out[0]
@@ -959,7 +959,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  86.304 0 86.328 0.192 ;
+        RECT  87.792 0 87.816 0.192 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -967,7 +967,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  88.224 0 88.248 0.192 ;
+        RECT  89.712 0 89.736 0.192 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -975,7 +975,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  90.144 0 90.168 0.192 ;
+        RECT  91.632 0 91.656 0.192 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -983,7 +983,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  92.064 0 92.088 0.192 ;
+        RECT  93.552 0 93.576 0.192 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -991,7 +991,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  93.984 0 94.008 0.192 ;
+        RECT  95.472 0 95.496 0.192 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -999,7 +999,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  95.904 0 95.928 0.192 ;
+        RECT  97.392 0 97.416 0.192 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1007,7 +1007,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  97.824 0 97.848 0.192 ;
+        RECT  99.312 0 99.336 0.192 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1015,7 +1015,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  27.504 0 27.528 0.192 ;
+        RECT  28.896 0 28.92 0.192 ;
     END
   END scan_out[7]
   PIN smp_data[0]
@@ -1023,7 +1023,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 47.856 0.192 47.88 ;
+        RECT  0 48.384 0.192 48.408 ;
     END
   END smp_data[0]
   PIN smp_data[10]
@@ -1031,7 +1031,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.056 0.192 67.08 ;
+        RECT  0 67.584 0.192 67.608 ;
     END
   END smp_data[10]
   PIN smp_data[11]
@@ -1039,7 +1039,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 68.976 0.192 69 ;
+        RECT  0 69.504 0.192 69.528 ;
     END
   END smp_data[11]
   PIN smp_data[12]
@@ -1047,7 +1047,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 70.896 0.192 70.92 ;
+        RECT  0 71.424 0.192 71.448 ;
     END
   END smp_data[12]
   PIN smp_data[13]
@@ -1055,7 +1055,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72.816 0.192 72.84 ;
+        RECT  0 73.344 0.192 73.368 ;
     END
   END smp_data[13]
   PIN smp_data[14]
@@ -1063,7 +1063,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 74.736 0.192 74.76 ;
+        RECT  0 75.264 0.192 75.288 ;
     END
   END smp_data[14]
   PIN smp_data[15]
@@ -1071,7 +1071,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 76.656 0.192 76.68 ;
+        RECT  0 77.184 0.192 77.208 ;
     END
   END smp_data[15]
   PIN smp_data[1]
@@ -1079,7 +1079,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.776 0.192 49.8 ;
+        RECT  0 50.304 0.192 50.328 ;
     END
   END smp_data[1]
   PIN smp_data[2]
@@ -1087,7 +1087,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.696 0.192 51.72 ;
+        RECT  0 52.224 0.192 52.248 ;
     END
   END smp_data[2]
   PIN smp_data[3]
@@ -1095,7 +1095,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 53.616 0.192 53.64 ;
+        RECT  0 54.144 0.192 54.168 ;
     END
   END smp_data[3]
   PIN smp_data[4]
@@ -1103,7 +1103,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.536 0.192 55.56 ;
+        RECT  0 56.064 0.192 56.088 ;
     END
   END smp_data[4]
   PIN smp_data[5]
@@ -1111,7 +1111,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.456 0.192 57.48 ;
+        RECT  0 57.984 0.192 58.008 ;
     END
   END smp_data[5]
   PIN smp_data[6]
@@ -1119,7 +1119,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.376 0.192 59.4 ;
+        RECT  0 59.904 0.192 59.928 ;
     END
   END smp_data[6]
   PIN smp_data[7]
@@ -1127,7 +1127,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.296 0.192 61.32 ;
+        RECT  0 61.824 0.192 61.848 ;
     END
   END smp_data[7]
   PIN smp_data[8]
@@ -1135,7 +1135,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 63.216 0.192 63.24 ;
+        RECT  0 63.744 0.192 63.768 ;
     END
   END smp_data[8]
   PIN smp_data[9]
@@ -1143,7 +1143,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 65.136 0.192 65.16 ;
+        RECT  0 65.664 0.192 65.688 ;
     END
   END smp_data[9]
   PIN smp_start
@@ -1151,7 +1151,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 44.016 0.192 44.04 ;
+        RECT  0 44.544 0.192 44.568 ;
     END
   END smp_start
   PIN smp_valid
@@ -1159,7 +1159,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 45.936 0.192 45.96 ;
+        RECT  0 46.464 0.192 46.488 ;
     END
   END smp_valid
   PIN test_mode
@@ -1167,7 +1167,7 @@ MACRO eq_slice
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  73.584 0 73.608 0.192 ;
+        RECT  74.976 0 75 0.192 ;
     END
   END test_mode
   PIN VSS
@@ -1175,19 +1175,19 @@ MACRO eq_slice
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  133.25 1.071 134.85 101.08 ;
-        RECT  122.45 1.071 124.05 101.08 ;
-        RECT  111.65 1.071 113.25 101.08 ;
-        RECT  100.85 1.071 102.45 101.08 ;
-        RECT  90.05 1.071 91.65 101.08 ;
-        RECT  79.25 1.071 80.85 101.08 ;
-        RECT  68.45 1.071 70.05 101.08 ;
-        RECT  57.65 1.071 59.25 101.08 ;
-        RECT  46.85 1.071 48.45 101.08 ;
-        RECT  36.05 1.071 37.65 101.08 ;
-        RECT  25.25 1.071 26.85 101.08 ;
-        RECT  14.45 1.071 16.05 101.08 ;
-        RECT  3.65 1.071 5.25 101.08 ;
+        RECT  135.95 1.071 137.55 101.08 ;
+        RECT  125.15 1.071 126.75 101.08 ;
+        RECT  114.35 1.071 115.95 101.08 ;
+        RECT  103.55 1.071 105.15 101.08 ;
+        RECT  92.75 1.071 94.35 101.08 ;
+        RECT  81.95 1.071 83.55 101.08 ;
+        RECT  71.15 1.071 72.75 101.08 ;
+        RECT  60.35 1.071 61.95 101.08 ;
+        RECT  49.55 1.071 51.15 101.08 ;
+        RECT  38.75 1.071 40.35 101.08 ;
+        RECT  27.95 1.071 29.55 101.08 ;
+        RECT  17.15 1.071 18.75 101.08 ;
+        RECT  6.35 1.071 7.95 101.08 ;
     END
   END VSS
   PIN VDD
@@ -1195,55 +1195,61 @@ MACRO eq_slice
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  136.85 1.071 138.45 100.449 ;
-        RECT  126.05 1.071 127.65 100.449 ;
-        RECT  115.25 1.071 116.85 100.449 ;
-        RECT  104.45 1.071 106.05 100.449 ;
-        RECT  93.65 1.071 95.25 100.449 ;
-        RECT  82.85 1.071 84.45 100.449 ;
-        RECT  72.05 1.071 73.65 100.449 ;
-        RECT  61.25 1.071 62.85 100.449 ;
-        RECT  50.45 1.071 52.05 100.449 ;
-        RECT  39.65 1.071 41.25 100.449 ;
-        RECT  28.85 1.071 30.45 100.449 ;
-        RECT  18.05 1.071 19.65 100.449 ;
-        RECT  7.25 1.071 8.85 100.449 ;
+        RECT  139.55 1.071 141.15 100.989 ;
+        RECT  128.75 1.071 130.35 100.989 ;
+        RECT  117.95 1.071 119.55 100.989 ;
+        RECT  107.15 1.071 108.75 100.989 ;
+        RECT  96.35 1.071 97.95 100.989 ;
+        RECT  85.55 1.071 87.15 100.989 ;
+        RECT  74.75 1.071 76.35 100.989 ;
+        RECT  63.95 1.071 65.55 100.989 ;
+        RECT  53.15 1.071 54.75 100.989 ;
+        RECT  42.35 1.071 43.95 100.989 ;
+        RECT  31.55 1.071 33.15 100.989 ;
+        RECT  20.75 1.071 22.35 100.989 ;
+        RECT  9.95 1.071 11.55 100.989 ;
     END
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 0 141.48 86.52 ;
-     RECT  0 86.52 126.48 101.52 ;
+     RECT  0 0 144.18 87.06 ;
+     RECT  0 87.06 129.18 102.06 ;
     LAYER LVTP ;
-     RECT  0 0 141.48 86.52 ;
-     RECT  0 86.52 126.48 101.52 ;
+     RECT  0 0 144.18 87.06 ;
+     RECT  0 87.06 129.18 102.06 ;
     LAYER RVTN ;
-     RECT  0 0 141.48 86.52 ;
-     RECT  0 86.52 126.48 101.52 ;
+     RECT  0 0 144.18 87.06 ;
+     RECT  0 87.06 129.18 102.06 ;
     LAYER RVTP ;
-     RECT  0 0 141.48 86.52 ;
-     RECT  0 86.52 126.48 101.52 ;
+     RECT  0 0 144.18 87.06 ;
+     RECT  0 87.06 129.18 102.06 ;
+    LAYER SLVTN ;
+     RECT  0 0 144.18 87.06 ;
+     RECT  0 87.06 129.18 102.06 ;
+    LAYER SLVTP ;
+     RECT  0 0 144.18 87.06 ;
+     RECT  0 87.06 129.18 102.06 ;
     LAYER M1 ;
-     RECT  0 0 141.48 86.52 ;
-     RECT  0 86.52 126.48 101.52 ;
+     RECT  0 0 144.18 87.06 ;
+     RECT  0 87.06 129.18 102.06 ;
     LAYER M2 ;
-     RECT  0 0 141.48 86.52 ;
-     RECT  0 86.52 126.48 101.52 ;
+     RECT  0 0 144.18 87.06 ;
+     RECT  0 87.06 129.18 102.06 ;
     LAYER M3 ;
-     RECT  0 0 141.48 86.52 ;
-     RECT  0 86.52 126.48 101.52 ;
+     RECT  0 0 144.18 87.06 ;
+     RECT  0 87.06 129.18 102.06 ;
     LAYER M4 ;
-     RECT  0 0 141.48 101.52 ;
+     RECT  0 0 144.18 102.06 ;
     LAYER M5 ;
-     RECT  0 0 141.48 101.52 ;
+     RECT  0 0 144.18 102.06 ;
     LAYER M6 ;
-     RECT  0 0 141.48 101.52 ;
+     RECT  0 0 144.18 102.06 ;
     LAYER M7 ;
-     RECT  0 0 141.48 101.52 ;
+     RECT  0 0 144.18 102.06 ;
     LAYER M8 ;
-     RECT  0 0 141.48 101.52 ;
+     RECT  0 0 144.18 102.06 ;
     LAYER M9 ;
-     RECT  0 0 141.48 101.52 ;
+     RECT  0 0 144.18 102.06 ;
   END
 END eq_slice
 END LIBRARY
