@@ -12,20 +12,21 @@ eq_slice integration notes
 The eq_slice block is a flat ASAP7 hard macro. Signals are routed on M1 to
 M7, and M8 and M9 carry only power. The signal pins lie on M4 on the east
 and west edges and on M5 on the north and south edges, and the supply pins
-are straps on M9. The outline is that of release 1.1, and the other figures
-in this document are those of run R15, the make signoff of release 1.1,
-whose database is identical to that of run R14.
+are straps on M9. The outline and the figures in this document are those of
+release 2.0, the 1.0 GHz grade, from run R19, the working build of its
+release inputs (commit 31cb329).
 
 =================  ==========================================================
 Item               Value
 =================  ==========================================================
-Die                141.48 x 101.52 um, origin at the lower left
-Core               139.32 x 99.36 um, 1.08 um margin on every side
+Die                144.18 x 102.06 um, origin at the lower left
+Core               142.02 x 99.90 um, 1.08 um margin on every side
 Keep-out           15 x 15 um at the northeast corner of the die
 Memories           fakeram7_128x64, 3 x fakeram7_64x21
-Cells              58,074 placed, tap, filler and decap cells excluded
+Cells              59,502 placed, tap, filler and decap cells excluded,
+                   503 spare cells among them
 Supplies           VDD and VSS, straps on M9
-Clocks             clk 800 MHz, hclk 250 MHz, asynchronous
+Clocks             clk 1.0 GHz, hclk 250 MHz, asynchronous
 =================  ==========================================================
 
 The functional behaviour at the ports and registers is given in the eq_slice
@@ -68,8 +69,8 @@ scan_en, test_mode                 south   none             held by mode
 3 Keep-out
 ==========
 
-The 15 x 15 um square at the northeast corner of the die, from (126.48,
-86.52) to (141.48, 101.52), holds no cells of the block and no block wiring
+The 15 x 15 um square at the northeast corner of the die, from (129.18,
+87.06) to (144.18, 102.06), holds no cells of the block and no block wiring
 on M1 to M3. It is left for the process and voltage monitor that the chip
 places in every slice group. The monitor may place cells there and route on
 M1 to M3, and it is reached from the north or east edge of the die, since
@@ -89,22 +90,24 @@ height of the core.
 The block expects its supply from bumps above it: 16 um pads on a 21.6 um
 checkerboard of VDD and VSS, with rows at multiples of 21.6 um from the
 lower edge of the die and the VDD pads centred on the block's VDD straps, the
-westmost of which is centred 8.05 um from the west edge. Slices placed at
+westmost of which is centred 10.75 um from the west edge. Slices placed at
 multiples of 21.6 um in both directions all see the same pads. The block's
-static drop was judged with exactly these feed points. It is 11.4 mV (1.81%)
-at the slow corner with 19.61 mW of power, against a budget of 3% of 0.63 V,
+static drop was judged with exactly these feed points. It is 14.2 mV (2.26%)
+at the slow corner with 24.37 mW of power, against a budget of 3% of 0.63 V,
 which is 18.9 mV on each rail inside the block. The drop in the chip's bumps,
 package and upper grid comes on top of it, so the chip's own budget must
 leave that share to the block.
 
 The power includes the memories at the specification's assumed 1.5 mW for
-the 128x64 and 0.6 mW for each 64x21, since their views carry no power
-data.
+the 128x64 and 0.6 mW for each 64x21 at 800 MHz, scaled to 1.875 and
+0.75 mW at 1.0 GHz, since their views carry no power data.
 
 5 Clocks
 ========
 
-``clk`` is the 800 MHz core clock and ``hclk`` the 250 MHz fabric clock.
+``clk`` is the 1.0 GHz core clock and ``hclk`` the 250 MHz fabric clock.
+The block also runs with ``clk`` at 800 MHz, the grade of releases 1.0 and
+1.1, since every budget is absolute.
 They are asynchronous, and every crossing between them is inside the block,
 so the chip must not time a path between them. ``clk`` must run at least
 three times as fast as ``hclk`` whenever either reset can be asserted,
@@ -119,8 +122,8 @@ the block's pins with these delays.
 ======  =======  ==================  =========  ======
 Clock   Sinks    Insertion (ps)      Mean (ps)  Skew
 ======  =======  ==================  =========  ======
-clk     3,290    224.5 to 286.1      264.9      61.6 ps
-hclk    109      92.8 to 98.2        95.0       5.4 ps
+clk     3,491    224.3 to 289.1      266.3      64.8 ps
+hclk    116      101.6 to 109.1      105.1      7.5 ps
 ======  =======  ==================  =========  ======
 
 Scan shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode``
@@ -162,20 +165,21 @@ every core flop to one ``clk`` period, and the timing of ``rst_n`` against
 ======
 
 The flow swaps every flop but the two of the core reset synchronizer for a
-scan flop and stitches the chains by location. No chain mixes clocks. The
-chains are shown in the following table (``make scan-shift``, run R15).
+scan flop and stitches the chains by location, with the spare flops of
+section 10 among them. No chain mixes clocks. The chains are shown in the
+following table (``make scan-shift``, run R19).
 
 =====  ======  ===========  ============  =====  ==========
 Chain  Clock   Input        Output        Flops  Data
 =====  ======  ===========  ============  =====  ==========
-0      clk     scan_in[0]   scan_out[0]   470    true
-1      clk     scan_in[1]   scan_out[1]   469    inverted
-2      clk     scan_in[2]   scan_out[2]   469    inverted
-3      clk     scan_in[3]   scan_out[3]   469    inverted
-4      clk     scan_in[4]   scan_out[4]   469    inverted
-5      clk     scan_in[5]   scan_out[5]   469    inverted
-6      clk     scan_in[6]   scan_out[6]   469    inverted
-7      hclk    scan_in[7]   scan_out[7]   109    inverted
+0      clk     scan_in[0]   scan_out[0]   498    true
+1      clk     scan_in[1]   scan_out[1]   498    true
+2      clk     scan_in[2]   scan_out[2]   498    true
+3      clk     scan_in[3]   scan_out[3]   498    true
+4      clk     scan_in[4]   scan_out[4]   498    true
+5      clk     scan_in[5]   scan_out[5]   498    true
+6      clk     scan_in[6]   scan_out[6]   497    inverted
+7      hclk    scan_in[7]   scan_out[7]   116    true
 =====  ======  ===========  ============  =====  ==========
 
 The ASAP7 scan flops have only an inverted output, so every flop of a chain
@@ -186,7 +190,7 @@ enable.
 Shift is timed as its own mode, with ``scan_en`` and ``test_mode`` held at 1
 by case analysis and both clocks at 10 ns. The scan ports get 30% of their
 chain clock's period each way outside the block, which is 3 ns in shift and
-375 ps for chains 0 to 6 and 1.2 ns for chain 7 in func. Capture is not
+300 ps for chains 0 to 6 and 1.2 ns for chain 7 in func. Capture is not
 timed as a mode of its own. With ``scan_en`` at 0 and ``test_mode`` at 1 the
 block differs from func only in the reset bypass.
 
@@ -220,7 +224,7 @@ block. No exception touches a path of the state metric loop.
 
 The hand-off views are built by ``make views`` from the final database of the
 ECO stage, as shown in the following table, and ``make views-check`` reads
-each of them back with the tool that consumes it. The abstract and both
+each of them back with the tool that consumes it. The abstract and the four
 timing models are also kept in ``views/``, and sign-off's rebuilt check
 compares each run's views with them.
 
@@ -229,8 +233,10 @@ View                   Contents
 =====================  ======================================================
 eq_slice.gds           the routed layout, streamed with the platform's map
 eq_slice.lef           abstract with pins on M4, M5 and M9
-eq_slice_ss.lib        timing model at SS, 0.63 V, 100 C, func mode
-eq_slice_ff.lib        timing model at FF, func mode
+eq_slice_ss.lib        timing model at SS, 0.63 V, 100 C, func mode, late arcs
+eq_slice_ss_early.lib  the same model with the early clock-to-output arcs
+eq_slice_ff.lib        timing model at FF, func mode, late arcs
+eq_slice_ff_early.lib  the same model with the early clock-to-output arcs
 eq_slice.v             netlist without physical-only cells
 eq_slice.pg.v          netlist with supply pins and every instance, for LVS
 eq_slice_ss.spef       parasitics of the final layout
@@ -248,11 +254,20 @@ only. Their setup and hold values include the block's 5% derates, which the
 model writer leaves out, while their delays do not, so the chip's own derates
 apply to those. The chip must time the models with propagated clocks, since
 with ideal clocks the block's clock latency is subtracted from every arc.
-Each output has one clock-to-output arc, taken from the late paths, so the
-early arrival at ``dec_*`` is later in the model than in the block, by up to
-16 ps at SS and 8 ps at FF on the database of run R15, while setup, hold and
-the late clock-to-output agree with flat timing within 1.5 ps. The chip's hold
-checks on registers that capture ``dec_*`` must keep that margin.
+
+The model writer gives each output one clock-to-output arc, from the late
+paths. The early model of each corner is the late one with every
+clock-to-output table moved by the early less the late arrival at its
+output, written in the same session by ``flow/scripts/write_early_model.tcl``,
+and it holds the same cell, ``eq_slice``. The chip reads both for a corner,
+the late model with ``read_liberty -max`` and the early one with
+``read_liberty -min``, so that its hold checks at ``dec_*`` rest on the
+block's early arrival. Read alone, the late model makes that arrival up to
+16 ps late at SS. ``make views-check`` holds the early and the late
+clock-to-output and the setup and hold of every ``smp_*``, ``phase`` and
+``dec_*`` port of both models to flat timing within 2 ps, and they agree
+within 0.6 ps on the database of run R19. The output transition tables of
+the early models are the late ones.
 
 The memories have typical views only. Every figure of a path that starts or
 ends at a memory pin is therefore an estimate, and the block derates those
@@ -261,7 +276,24 @@ coefficient and tap memory reads and of the survivor memory writes and
 reads, which are all inside the block and reach no port, and the power and
 drop of section 4, which take the memories at assumed figures.
 
-10 Not checked
+10 Spare cells
+==============
+
+The layout carries 503 spare cells for metal-only ECOs in 62 groups
+on a grid over the core, each group with a NAND2, a NOR2, an inverter, two
+buffers, an AOI21, an OAI21, a scan flop on ``clk`` and a tie cell, and the
+7 groups over the AHB slave also a scan flop on ``hclk``. Every data
+input is tied low and every gate output is open. The gates and tie cells
+are dont_touch. The flops are in the scan chains of their clock and on the
+clock trees, so an ECO that takes one only rewires its D input and its
+output. A cell is named ``spare_cNN_rNN_KIND`` by its group's column and row
+from the southwest. ``flow/scripts/spares.tcl`` finds the nearest free spare
+of a kind to a point and releases it. The spares of the final database are
+listed in the following table, written by ``make spare-table``.
+
+.. include:: integration_spares.rst
+
+11 Not checked
 ==============
 
 The following items were not checked for this release.
@@ -278,7 +310,8 @@ Antenna rules                               the kit has none
 Capture as a timing mode                    only func and shift are modes of
                                             the specification
 Dynamic drop and electromigration           not targets of the specification
-Early clock-to-output of the models         one arc per output, section 9
+Early arcs of ahb_* and scan_out             written, but views-check compares
+                                            smp_*, phase and dec_* only
 Scan port budgets against the chip          the specification sets none, so
                                             30% of the period is assumed
 ==========================================  ==================================

@@ -709,8 +709,11 @@ FFE_TAPS        7                         7                         7
 The testbench is self-checking and compares every decision beat with the
 reference model. The model generates each case as a script of sample beats
 and AHB accesses with its expected decisions, and the testbench adds
-directed runs for the resets and the bus. Its runs are listed in the
-following table.
+directed runs for the resets and the bus. The cases are grouped into twelve
+runs of the bench. Ten run at the 1.0 ns period of release 2.0, and two
+repeat every case at the 1.25 ns period of releases 1.0 and 1.1, so that the
+bench sees both clock ratios to ``hclk``, and the throughput figures come
+from the 1.0 ns runs. The cases are listed in the following table.
 
 ==============================  ====================================================
 Run                             Contents
@@ -735,8 +738,17 @@ decisions. The sign-off command also runs coverage and mutants on these
 runs.
 
 The mutant check caught every one of its 30 general mutants and 18 of its 20
-control mutants in the last run. Three control mutants were not caught by the
-first runs, and they are settled as follows.
+control mutants on the RTL of release 2.0, with line and branch coverage of
+99.36 and 99.26%. Its draw put one mutant into the code that release 2.0
+changed, a data bit of the early-symbol select that the branch metric unit's
+mode copy drives, and it was caught. Four mutants of the new registers were also made by hand and
+run on the bench: the level select frozen at 50G, each mode copy frozen at
+50G, and the selects taken from the registers a cycle early, as in release
+1.1. The first three failed 4, 8 and 7 of the 12 runs. The last passed every
+run, as it must, because the selected registers change only while the slice
+is stopped, and no port can tell it from the design. Three control mutants
+were not caught by the first runs of release 1.0, and they are settled as
+follows.
 
 The first is a bit of the count that holds busy across the internal stages of
 the front end and the FFE. With the bit inverted, busy falls for two cycles
