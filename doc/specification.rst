@@ -494,8 +494,9 @@ only 5.5 um. The vias from M6 to M7 and from M8 to M9 use a wider cut pitch
 than the defaults, which break the kit's spacing rules.
 
 The static drop budget on each rail is 3% of 0.63 V, which is 18.9 mV, with
-the slice's power at the slow corner plus 1.5 mW on the 128x64 memory and
-0.6 mW on each 64x21. The drop is judged with the supply fed where the chip's
+the slice's power at the slow corner plus the memories' stated power, 1.5 mW
+on the 128x64 memory and 0.6 mW on each 64x21 at 800 MHz, which release 2.0
+scales to 1.875 and 0.75 mW at 1.0 GHz. The drop is judged with the supply fed where the chip's
 bumps meet the M9 straps. The bumps are taken as 16 um pads on a 21.6 um
 checkerboard of VDD and VSS, with the rows centred at multiples of 21.6 um
 from the south edge of the die and the westmost VDD pad centred on the
@@ -503,9 +504,10 @@ westmost VDD strap of M9. Each pad feeds every strap of its own net whose
 centre line lies under it, at points 2 um apart along the pad's height. A
 VDD pad covers one VDD strap and a VSS pad two VSS straps, one of them
 0.8 um inside the pad's edge. Pads that overhang the die are left out, so
-the edges are fed less than in the chip. The dies of release 1.0 and 1.1
-both hold four rows of six pads, 12 of VDD and 12 of VSS, which feed 108
-points on VDD and 216 on VSS. The feed points are written from the layout by
+the edges are fed less than in the chip. The dies of releases 1.0, 1.1 and
+2.0 all hold four rows of six pads, 12 of VDD and 12 of VSS, which feed 108
+points on VDD and 216 on VSS, and the feed points of release 2.0 equal
+those of release 1.0. The feed points are written from the layout by
 ``scripts/feed_points.tcl`` into the sign-off configuration.
 
 6.4 Clock tree
