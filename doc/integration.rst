@@ -310,7 +310,7 @@ Antenna rules                               the kit has none
 Capture as a timing mode                    only func and shift are modes of
                                             the specification
 Dynamic drop and electromigration           not targets of the specification
-Early arcs of ahb_* and scan_out             written, but views-check compares
+Early arcs of ahb_* and scan_out            written, but views-check compares
                                             smp_*, phase and dec_* only
 Scan port budgets against the chip          the specification sets none, so
                                             30% of the period is assumed
