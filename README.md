@@ -3,14 +3,14 @@
 eq_slice is the downstream equalizer slice of a dual-rate XGS-PON (10G) and
 50G-PON receiver: a polyphase front end that interpolates the samples to the
 recovered phase, a folded 7-tap FFE and an 8-state MLSE detector with
-per-block traceback. It takes two 8-bit samples per cycle of an 800 MHz
+per-block traceback. It takes two 8-bit samples per cycle of a 1.0 GHz
 clock, returns two decided symbols per cycle at 50G and one at 10G, and is
 configured over a 32-bit AHB-Lite slave on a 250 MHz fabric clock. It is
 hardened flat in the ASAP7 kit with four SRAM macros.
 
-![eq_slice after routing, run R15, cells coloured by unit](doc/img/eq_slice_units.png)
+![eq_slice after routing, run R19, cells coloured by unit](doc/img/eq_slice_units.png)
 
-The picture shows the routed block of release 1.1 (run R15) with its placed
+The picture shows the routed block of release 2.0 (run R19) with its placed
 cells coloured by unit, drawn by `flow/scripts/unit_image.py` without the
 supply mesh. The data flows from the sample pins on the west edge through
 the front end (under the coefficient memory in the northwest corner) and
@@ -18,78 +18,135 @@ the FFE (south west, above the tap memory) to the branch metric unit in the
 middle and the state metric cluster in the east, beside the two survivor
 memories below the keep-out in the northeast corner.
 
-## Release 1.1
+## Release 2.0
 
-Release 1.1 is tagged `v1.1`. It is the netlist of release 1.0 in an
-outline derived at the specified 54% starting utilization, with the same
-function, RTL, clocks, ports, pin edges, memories and keep-out. The die is
-141.48 x 101.52 um (14,363 um2), 586 um2 or 3.9% smaller than that of
-release 1.0, and the core is 139.32 x 99.36 um (specification section 6.1).
-The floorplan check holds the utilization to one point either side of 54%.
+Release 2.0 is the 1.0 GHz speed grade of the block. Its build inputs are
+commit 31cb329, and its records follow in the commits after it. Function,
+formats, FFE_TAPS, throughput per cycle, memories, ports, pin edges, keep-out, modes,
+scan and clock gating are those of release 1.1, and every budget is the same
+in absolute terms, so the timing at 1.0 ns covers the 800 MHz grade too, and
+the bench runs at both periods. A trial of the
+1.1 RTL at 1.0 ns (run R16) found the configuration selects on the branch
+metric cycle, so the levels, BM_SHIFT and P are registered in their selected
+form and the branch metric unit and the FFE take registered copies of the
+mode (specification section 2.3). No stage is added, so the latency of 75
+cycles and the traceback window are unchanged. SLVT is offered to the timing
+repairs after the clock tree and after global route and to the ECO stage.
+The netlist grew by 115 um2, and the block carries spare cells for later
+metal-only ECOs, so the outline was derived again at 54%: a die of
+144.18 x 102.06 um (14,715 um2) with the width of release 1.0
+(specification section 6.1). The timing models now carry the early
+clock-to-output beside the late one.
 
-Release 1.1 rests on run R15, one `make signoff` from a clean checkout of
-commit 51cf6a9 on an empty build folder, which took 146 minutes and ended
-with a final database byte-identical to that of run R14 and SIGNOFF PASS from
-both the full and the `--release` sign-off run, with every own check
-passing. The commits after 51cf6a9 up to the tag change only `README.md`,
-`doc/` and `runs/`, which no step of the build reads. The hand-off views,
-their read-back and the integration notes are described in the eq_slice
-integration notes.
+Release 2.0 is not signed off from a clean checkout yet. Run R19, the
+working build from which commit 31cb329 took its views and recorded figures,
+passed every own check and gave SIGNOFF PASS in the full sign-off run and
+in the `--release` run. Run R20, one `make signoff` from a clean checkout of 31cb329 on
+an empty build folder, rebuilt a final database byte-identical to R19's, but
+its proofs of the surviving control mutants were still running after 70
+minutes, against 40 in release 1.1, and the run had not ended when these
+records were written (run record R20). Until it ends with SIGNOFF PASS in
+both sign-off runs, release 2.0 stands on R19 alone. The commits after
+31cb329 change only `README.md`, `doc/` and `runs/`, which no step of the
+build reads.
 
-The targets and the figures of runs R12 and R15 are listed in the following
-table. The SRAM views are typical only, so the figures that rest on the
-memories are estimates.
+The targets and the figures of releases 1.1 and 2.0 are listed in the
+following table. The SRAM views are typical only, so the figures that rest
+on the memories are estimates.
 
-| Target | Specification | Release 1.0, R12 at 4c09daf | Release 1.1, R15 at 51cf6a9 |
+| Target | Specification | Release 1.1, R15 at 51cf6a9 | Release 2.0, R19 (database of 31cb329) |
 |---|---|---|---|
-| Core clock | 800 MHz at SS, 0.63 V, 100 C | +50.8 ps worst setup slack | +13.3 ps worst setup slack, sign-off timing with extracted parasitics, both modes |
-| Hold | met at SS and FF | +15.7 ps worst (FF) | +13.9 ps worst (FF), sign-off timing |
-| State metric loop | no exception, slack and Vt mix reported | +353.7 ps, 14 LVT, 5 RVT | +370.0 ps at SS with the final SPEF, 19 cells: 14 LVT, 5 RVT, 0 SLVT |
-| Throughput, 50G | 2 symbols per cycle | 2.000 | 2.000 (bench, workload run) |
-| Throughput, 10G | 1 symbol per cycle | 1.000 | 1.000 (bench, sustained10g run) |
-| Decisions against the model | bit for bit | 12 bench runs pass; mutants 30 of 30, control 18 of 20 | 12 bench runs pass; mutants 30 of 30 caught, control 18 of 20 caught and both survivors proved equivalent by `make formal` |
-| SLVT share | at most 28% | 0% | 0% of 58,074 cells |
-| Placed cells | about 50,000 | 58,157 | 58,074 routed |
-| Utilization | 54% at the start | 51.9%; 52.7% of the free area routed | 54.1% of the core by synthesized area; 54.9% of the free area routed |
-| Outline | about 1.4:1 | core 142.02 x 101.52 um, die 144.18 x 103.68 um (14,949 um2) | core 139.32 x 99.36 um (1.402:1), die 141.48 x 101.52 um (14,363 um2) |
+| Core clock | 800 MHz in 1.x, 1.0 GHz in 2.0, at SS, 0.63 V, 100 C | +13.3 ps worst setup slack at 1.25 ns | +37.7 ps worst setup slack at 1.0 ns, sign-off timing with extracted parasitics, both modes |
+| Hold | met at SS and FF | +13.9 ps worst (FF) | +12.7 ps worst (FF) |
+| State metric loop | no exception, slack and Vt mix reported | +370.0 ps, 19 cells: 14 LVT, 5 RVT | +156.6 ps at SS with the final SPEF, 19 cells: 14 LVT, 5 RVT, 0 SLVT |
+| Throughput, 50G | 2 symbols per cycle | 2.000 | 2.000 at 1.0 ns (workload run), and at 1.25 ns |
+| Throughput, 10G | 1 symbol per cycle | 1.000 | 1.000 at 1.0 ns (sustained10g run), and at 1.25 ns |
+| Latency, last beat to first decision | constant for each mode and P | 75 cycles in both modes | 75 cycles in both modes, at both periods |
+| Decisions against the model | bit for bit | 12 bench runs pass; mutants 30 of 30 caught, control 18 of 20 caught and both survivors proved equivalent | 12 bench runs pass, ten at 1.0 ns and two at 1.25 ns; mutants 30 of 30, control 18 of 20 caught, the same two survivors |
+| Coverage | lines and branches at least 99.3 / 99.2% in 2.0 | 99.3 / 99.2% | 99.36 / 99.26% (625 of 629 lines, 269 of 271 branches) |
+| Flops added | | | 139: the levels (128), BM_SHIFT (4) and P (5) in selected form and two mode copies, and 69 spare flops |
+| SLVT share | at most 28% | 0% of 58,074 cells | 19 cells, 0.03% of 58,937 cells without the spares |
+| Placed cells | about 50,000 | 58,074 | 59,502, of them 503 spare cells and 62 ties |
+| Utilization | 54% at the start, within one point | 54.1% | 54.1%: the netlist 53.5% and the spares 0.51 points |
+| Outline | about 1.4:1 | die 141.48 x 101.52 um (14,363 um2), core 139.32 x 99.36 um | die 144.18 x 102.06 um (14,715 um2), core 142.02 x 99.90 um (1.422:1) |
 | Keep-out | 15 x 15 um, northeast, no cells, no M1 to M3 | held | held by the floorplan check and the LEF read-back |
-| Port budgets | 450 / 550 / 450 ps, 2.0 ns on AHB | met, port skew 21.0 ps | met in both modes; port skew 22.8 ps |
-| Clock tree | insertion below 450 ps, skew below 150 ps | clk 227.3 to 292.4 ps, skew 65.2 ps; hclk skew 4.1 ps | clk 224.5 to 286.1 ps, skew 61.6 ps; hclk 92.8 to 98.2 ps, skew 5.4 ps |
-| Static IR drop | 3% per rail | 1.86% (11.7 mV) | 1.81% (11.4 mV) on VDD, fed at the bump points |
+| Port budgets | 450 / 550 / 450 ps, 2.0 ns on AHB | met, port skew 22.8 ps | met in both modes, port skew 21.1 ps |
+| Clock tree | insertion below 450 ps, skew below 150 ps | clk 224.5 to 286.1 ps, skew 61.6 ps; hclk 92.8 to 98.2 ps, skew 5.4 ps | clk 224.3 to 289.1 ps, skew 64.8 ps; hclk 101.6 to 109.1 ps, skew 7.5 ps; clock slew 37.1 ps at most |
+| Static IR drop | 3% per rail | 1.81% (11.4 mV) | 2.26% (14.2 mV) on VDD, fed at the bump points, memories at 1.875 and 0.75 mW |
 | Electrical | slew, load, fanout, a buffer at each port | met | met |
-| Power | at the workload | 19.60 mW | 19.61 mW at SS (estimate: memories by their Liberty and stated power) |
-| Sign-off | SIGNOFF PASS, and the own checks pass | PASS | SIGNOFF PASS in the full and the `--release` run; the own checks and proofs pass |
+| Power | at the workload | 19.61 mW at 800 MHz | 24.37 mW at 1.0 GHz at SS (estimate: 15.40 mW of it the memories, by their Liberty and stated power) |
+| Timing models | early and late clock-to-output in 2.0 | late only, early arrival up to 16 ps late | early and late models at SS and FF, within 0.6 ps of flat timing |
+| Spare cells | about 1% of the cells in 2.0 | none | 503 in 62 groups, 72.2 um2 |
+| Sign-off | SIGNOFF PASS, and the own checks pass | SIGNOFF PASS in the full and the `--release` run | R19: SIGNOFF PASS in the full and the `--release` run, every own check passes; R20 from a clean checkout not ended (record R20) |
 
-The setup slack fell on the path that set it in release 1.0, from the mode
-bit through the BM_SHIFT and level table selects into a branch metric. The
-denser placement gave the mode flop a heavier load and the branch metric
-unit's select tree a slower driver (run record R14). The other figures
-moved by a few picoseconds, as run record R15 explains.
+Several figures got worse, for reasons that follow from the grade. Power
+rose from 19.61 to 24.37 mW, because the clock is 25% faster and the memory
+powers are scaled with it. The static drop rose from 1.81 to 2.26% with
+that current, still on VDD at the upper survivor memory. The loop's slack
+fell from +370.0 to +156.6 ps, which is the 250 ps taken off the period,
+less the 36 ps that the tree and repair gave back. Hold fell from +13.9 to
++12.7 ps at FF, now on the enable of the coefficient memory, whose typical
+view carries a 50 ps hold time. The die grew by 352 um2 for the 115 um2 of
+selected-form registers and the 72 um2 of spare cells. The clk skew rose by
+3.2 ps, and hclk insertion by 10 ps, since its tree now also reaches seven
+spare flops. The worst setup path is the registered BM_SHIFT through the
+branch metric shifter (record R19).
 
-## Open in 1.1
+## Open in 2.0
 
-- The worst setup slack is +13.3 ps, on the path from the mode bit into a
-  branch metric. The mode, BM_SHIFT and levels change only while the slice
-  is stopped, so a register on the selected levels and shift would take
-  this path off the branch metric's cycle. That is an RTL change and is not
-  made, because the path meets timing.
+- The `make signoff` from a clean checkout of 31cb329 (run R20) had not
+  ended when these records were written. Its flow rebuilt R19's final
+  database byte for byte, but its proofs of the two surviving control
+  mutants ran past 70 minutes, against 40 in release 1.1, since the core
+  registers that they compare hold 137 more registers. They stop undecided
+  at 7,000 seconds, which fails the run. Release 2.0 is signed off only on
+  the working build R19 until R20 ends with SIGNOFF PASS.
+- The worst setup path, +37.7 ps, runs from the registered BM_SHIFT,
+  whose flop drives 30 loads through one inverter, into a branch metric.
+  A decoded copy of the shift for each group of branches would be next. The
+  front end products and the block-start fan-out into the metric clear were
+  within 11 to 22 ps at global route, and moving the block-start register
+  into the ACS would give the clear margin, an RTL change not made.
+- Hold is +12.7 ps at FF on the coefficient memory's enable, whose hold time
+  comes from a typical view.
 - The SRAM views are typical only, so memory timing at SS and FF, memory
   power and the IR drop are estimates.
-- The timing models give each output one clock-to-output arc from the late
-  paths, so their early arrival at `dec_*` is up to 16 ps late at SS.
 - ASAP7 has no LVS deck, so sign-off traces the metal to the cell pins, and
   `eq_slice.pg.v` is not read by an LVS tool.
+- The early models move only the clock-to-output tables, and views-check
+  compares the `smp_*`, `phase` and `dec_*` ports. The early arcs of
+  `ahb_*` and `scan_out` are written but not compared.
+- A mutant that takes the registered selects from the register a cycle
+  early is the release 1.1 design, which the ports cannot tell apart
+  because the settings change only while the slice is stopped. It passed all
+  12 bench runs in a hand-made trial, while mutants that freeze the level
+  select or either mode copy failed 4 to 8 of them (specification
+  section 9).
+- Spare flops on hclk exist only over the AHB slave, seven of them.
+- Scan port budgets are assumed at 30% of the chain clock's period, and
+  capture is not timed as a mode.
+
+## Release 1.1
+
+Release 1.1 is the 800 MHz grade in an outline derived at 54% from the
+netlist of release 1.0: a die of 141.48 x 101.52 um (14,363 um2). Its build
+inputs are commit 51cf6a9 and its records commit cf51442, and it rests on
+run R15, one `make signoff` from a clean checkout of 51cf6a9, which gave
+SIGNOFF PASS in the full and the `--release` run with a final database
+identical to that of run R14. A local tag `v1.1` may name cf51442, but a
+clone does not carry it.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0` and rests on run R12, one `make signoff` from
-a clean checkout of commit 4c09daf, which gave SIGNOFF PASS in the full and
-the `--release` run. Run R13 repeated it on the tag with a byte-identical
-final database. Its outline was frozen at RTL freeze (commit 9e0b816), a
-die of 144.18 x 103.68 um. The reset handshake change after the freeze
-(commit 351815d, design review F-1) made the netlist 3.9% smaller, so the
-block started at 51.9% utilization, and the floorplan check of 1.0 allowed
-three points below 54%. Release 1.1 corrects that outline.
+Release 1.0 is the first 800 MHz release. Its build inputs are commit
+4c09daf and its records commits e5c68ac and 80a6cc3, and it rests on run
+R12, one `make signoff` from a clean checkout of 4c09daf, which gave SIGNOFF
+PASS in the full and the `--release` run. Run R13 repeated it on 80a6cc3
+with a byte-identical final database (records commit ce9cfaf). Its outline
+was frozen at RTL freeze (commit 9e0b816), a die of 144.18 x 103.68 um. The
+reset handshake change after the freeze (commit 351815d, design review F-1)
+made the netlist 3.9% smaller, so the block started at 51.9% utilization,
+and the floorplan check of 1.0 allowed three points below 54%.
 
 ## Tools
 
