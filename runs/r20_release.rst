@@ -18,7 +18,7 @@ figures::
 
 The GDS files differ, as the stream writer stamps them with the time.
 
-The two proofs of the surviving control mutants had not ended 70 minutes
+The two proofs of the surviving control mutants had not ended 95 minutes
 after they started, where both ended within 40 minutes in release 1.1 (run
 R15). Both checks that the proofs can see a difference failed as they must
 within 23 minutes::
@@ -26,11 +26,14 @@ within 23 minutes::
     SBY  8:53:29 [tap_write_engine_observable] DONE (FAIL, rc=0)
     SBY  8:57:04 [held_address_observable] DONE (FAIL, rc=0)
 
-while the proofs were at frame 97 and 103 of the PDR engine, against the
-107 and 115 frames at which they closed in R15::
+while the proofs went on past the 107 and 115 frames of the PDR engine at
+which they closed in R15. At 10:10, after 95 minutes, the held-address
+proof was at frame 130 of its second pass, and the tap-write proof had
+left 120 frames with outputs undecided and begun its second pass::
 
-    SBY  9:44:16 [held_address_proof] engine_0: 97 : ...
-    SBY  9:43:46 [tap_write_engine_proof] engine_0: 103 : ...
+    SBY  9:31:15 [held_address_proof] engine_0: All outputs solved or timed out in frame 98.
+    SBY 10:06:19 [tap_write_engine_proof] engine_0: All outputs solved or timed out in frame 120.
+    SBY 10:10:12 [held_address_proof] engine_0: 130 : ...
 
 The pair of core registers and AHB slave that they compare holds 137 more
 registers in each copy in release 2.0, the levels, BM_SHIFT and P in their

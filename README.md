@@ -43,7 +43,7 @@ working build from which commit 31cb329 took its views and recorded figures,
 passed every own check and gave SIGNOFF PASS in the full sign-off run and
 in the `--release` run. Run R20, one `make signoff` from a clean checkout of 31cb329 on
 an empty build folder, rebuilt a final database byte-identical to R19's, but
-its proofs of the surviving control mutants were still running after 70
+its proofs of the surviving control mutants were still running after 95
 minutes, against 40 in release 1.1, and the run had not ended when these
 records were written (run record R20). Until it ends with SIGNOFF PASS in
 both sign-off runs, release 2.0 stands on R19 alone. The commits after
@@ -97,7 +97,7 @@ branch metric shifter (record R19).
 - The `make signoff` from a clean checkout of 31cb329 (run R20) had not
   ended when these records were written. Its flow rebuilt R19's final
   database byte for byte, but its proofs of the two surviving control
-  mutants ran past 70 minutes, against 40 in release 1.1, since the core
+  mutants ran past 95 minutes, against 40 in release 1.1, since the core
   registers that they compare hold 137 more registers. They stop undecided
   at 7,000 seconds, which fails the run. Release 2.0 is signed off only on
   the working build R19 until R20 ends with SIGNOFF PASS.
