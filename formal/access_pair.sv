@@ -259,9 +259,10 @@ module access_pair #(
     end
   end
 
-  // Power-up from any state, with both resets held for eight cycles of each
-  // clock. Afterwards every input is free, the core reset included, which
-  // covers any output of the reset synchronizer.
+  // Power-up with both resets held for eight cycles of each clock. Registers
+  // with a reset start at their reset value (formal/reset_state.py), all
+  // others at any value. Afterwards every input is free, the core reset
+  // included, which covers any output of the reset synchronizer.
   always @* begin
     if (hclk_rise) begin
       assume (32'(clk_between) + 32'(clk_rise) >= CLK_PER_HCLK);
