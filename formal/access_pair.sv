@@ -233,6 +233,11 @@ module access_pair #(
   logic       clk_last    = 1'b0;
   logic       hclk_last   = 1'b0;
   logic [2:0] clk_between = 3'd7;
+  // The units start in the state that one edge of their clock gives with the
+  // reset asserted (formal/reset_state.py), so seven more edges of each clock
+  // complete the eight cycles of the power-up reset.
+  localparam logic [3:0] RESET_EDGES = 4'd7;
+
   logic [3:0] clk_count   = 4'd0;
   logic [3:0] hclk_count  = 4'd0;
   logic       clk_rise;
@@ -241,7 +246,7 @@ module access_pair #(
 
   assign clk_rise  = clk & ~clk_last;
   assign hclk_rise = hclk & ~hclk_last;
-  assign powered   = (clk_count == 4'd8) && (hclk_count == 4'd8);
+  assign powered   = (clk_count == RESET_EDGES) && (hclk_count == RESET_EDGES);
 
   always @($global_clock) begin
     clk_last  <= clk;
@@ -251,18 +256,17 @@ module access_pair #(
     end else if (clk_rise && clk_between != 3'd7) begin
       clk_between <= clk_between + 3'd1;
     end
-    if (clk_rise && clk_count != 4'd8) begin
+    if (clk_rise && clk_count != RESET_EDGES) begin
       clk_count <= clk_count + 4'd1;
     end
-    if (hclk_rise && hclk_count != 4'd8) begin
+    if (hclk_rise && hclk_count != RESET_EDGES) begin
       hclk_count <= hclk_count + 4'd1;
     end
   end
 
-  // Power-up with both resets held for eight cycles of each clock. Registers
-  // with a reset start at their reset value (formal/reset_state.py), all
-  // others at any value. Afterwards every input is free, the core reset
-  // included, which covers any output of the reset synchronizer.
+  // Power-up with both resets held for eight cycles of each clock.
+  // Afterwards every input is free, the core reset included, which covers
+  // any output of the reset synchronizer.
   always @* begin
     if (hclk_rise) begin
       assume (32'(clk_between) + 32'(clk_rise) >= CLK_PER_HCLK);

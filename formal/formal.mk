@@ -26,14 +26,20 @@ define mutant
 	  || { echo "formal: FAIL: the edit of $(1) does not match the RTL"; exit 1; }
 endef
 
-# $(call reset_state,proof folder,variant). The registers with a reset start
-# at their reset value. The script names them as the proof elaborates them,
-# so it is written from the same sources.
+# $(call reset_state,proof folder,variant). Each unit, mutated or not, is
+# clocked once with its reset asserted and every other input unknown, and
+# the bits that come out known become the start values of the proof.
+RESET_DOMAINS := core_regs:clk:core_rst_n core_regs_mutant:clk:core_rst_n \
+                 ahb_slave:hclk:hresetn ahb_slave_mutant:hclk:hresetn
+
 define reset_state
-	cd $(1) && yosys -q -l $(2)/reset_state.log -p "read_slang --no-implicit-memories \
-	  eq_pkg.sv sync_2ff.sv ahb_slave.sv core_regs.sv $(2)/ahb_slave_mutant.sv $(2)/core_regs_mutant.sv; \
-	  read_verilog -formal -sv access_pair.sv; prep -top access_pair; opt_dff; write_json $(2)/reset_state.json"
-	python3 formal/reset_state.py $(1)/$(2)/reset_state.json $(1)/$(2)/reset_state.ys
+	cd $(1) && for domain in $(RESET_DOMAINS); do \
+	  set -- $$(echo $$domain | tr : ' '); \
+	  yosys -q -l $(2)/reset_$$1.log -p "read_slang eq_pkg.sv sync_2ff.sv ahb_slave.sv core_regs.sv \
+	    $(2)/ahb_slave_mutant.sv $(2)/core_regs_mutant.sv; prep -top $$1; \
+	    sim -clock $$2 -resetn $$3 -rstlen 1 -n 1 -w; write_json $(2)/reset_$$1.json" || exit 1; \
+	done
+	python3 formal/reset_state.py $(1)/$(2)/reset_state.ys $(foreach domain,$(RESET_DOMAINS),$(1)/$(2)/reset_$(firstword $(subst :, ,$(domain))).json)
 endef
 
 # Each proof runs two tasks: proof, which must pass, and observable, a
