@@ -769,34 +769,42 @@ new transfer be taken, so no port shows the change. A formal proof settles
 it (make formal). The AHB slave and the core registers are run against a copy
 of the pair that contains the mutant, on the same inputs, and every output of
 the pair must be equal in every cycle after power-up. The proof is unbounded
-(PDR) and takes about 40 minutes. It rests on the assumptions in the
-following table, with the sections of the eq_slice interface that give
-them.
+(PDR). It rests on the assumptions in the following table, with the sections
+of the eq_slice interface that give them.
 
 ====================================================  ======================
 Assumption                                            Source
 ====================================================  ======================
 At least 3 rising edges of clk in every hclk period   1 (clock rates)
-Any start, both resets held 8 cycles of each clock    8.4
+Both resets held 8 cycles of each clock at power-up   8.4
 All other inputs free in every cycle after power-up   7 and 8
 Memory address and data compared only when enabled    memory macro pins
 ====================================================  ======================
+
+The proof starts in the state that each unit takes on one edge of its clock
+with its reset asserted and every other input unknown. Yosys's sim clocks
+each unit and each mutated copy once in this way, formal/reset_state.py
+makes the bits that come out 0 or 1 the start values, and every other bit
+starts at any value. Seven more edges of each clock then complete the eight
+cycles of the power-up, so every power-up of the table is covered. Without
+these start values the prover had to learn the equality of each register
+pair together with the power-up counters. In release 2.0, whose core
+registers hold the levels in their selected form, the proofs from any start
+did not end within 98 minutes (run R20).
 
 The same proof fails, as it must, on a mutant that the ports do show: the
 held write data captured on every hclk cycle.
 
 The third is the state of the memory engine after an FFE_TAPS write, held at
-the read state. It is still open, because its proof fails on the following
-sequence of resets. A fabric reset while the fabric side acknowledges the
-core reset flag clears that acknowledge, and the fabric side raises it again
-for the flag that its synchronizer still shows. A second core reset that
-begins while the core sees the acknowledge low sets the flag again, and then
-takes the raised acknowledge as its answer. The core clears its flag before
-the fabric side has seen it, and accepts a transfer that the fabric side
-drops when the flag arrives. After a second fabric reset, the acknowledge of
-that dropped transfer answers the next transfer, which then returns the held
-read data of the dropped one with OKAY. The mutant changes only that held
-data. The sequence contradicts section 5.2, which states that an old
-acknowledge can never answer a new access, and the mutant stays open until
-the reset handshake is corrected.
+the read state. On the RTL frozen for release 1.0 its proof failed on a
+sequence of resets. A fabric reset while the fabric side acknowledged the
+core reset flag cleared that acknowledge, the fabric side raised it again
+for the flag that its synchronizer still showed, and a second core reset
+took the raised acknowledge as its answer. The core then accepted a
+transfer that the fabric side dropped, and after a second fabric reset the
+acknowledge of that dropped transfer answered the next transfer with the
+held read data of the dropped one. The mutant changes only that held data.
+The reset handshake was corrected for design review F-1 and R3-1, and the
+same proof now passes on every release from 1.0 on. It fails, as it must,
+on a mutant that returns the engine to idle instead of to the read state.
 

@@ -36,5 +36,6 @@ R16  482b61c  7         global route   +3.6    0       +20.0    0         --   7
 R17  834796e  7         global route   +0.6    0       +20.0    0         --   7,872     58,768
 R18  f7a6d00  7         final          +2.9    0       +11.6    0         0    7,985     58,964
 R19  3f5f549  7         sign-off       +37.7   0       +12.7    0         0    7,365     59,502
-R20  31cb329  7         not ended      --      --      --       0         0    --        --
+R20  31cb329  7         stopped        --      --      --       0         0    --        --
+R21  a66144c  7         make signoff   +37.7   0       +12.7    0         0    7,365     59,502
 ===  =======  ========  =============  ======  ======  =======  ========  ===  ========  ======
