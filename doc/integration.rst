@@ -13,8 +13,9 @@ The eq_slice block is a flat ASAP7 hard macro. Signals are routed on M1 to
 M7, and M8 and M9 carry only power. The signal pins lie on M4 on the east
 and west edges and on M5 on the north and south edges, and the supply pins
 are straps on M9. The outline and the figures in this document are those of
-release 2.0, the 1.0 GHz grade, from run R19, the working build of its
-release inputs (commit 31cb329).
+release 2.0, the 1.0 GHz grade, from run R22, the ``make signoff`` of its
+release inputs (commit 5b9a463), whose final database is identical to that
+of the working build R19.
 
 =================  ==========================================================
 Item               Value

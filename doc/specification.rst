@@ -697,7 +697,7 @@ Item            Release 1.0               Release 1.1               Release 2.0
 ==============  ========================  ========================  ========================
 Core clock      800 MHz                   800 MHz                   1.0 GHz
 RTL             commit 351815d, run R11   commit 351815d            commit 834796e, run R17
-Release commit  4c09daf, run R12          51cf6a9, run R15          31cb329, run R20
+Release commit  4c09daf, run R12          51cf6a9, run R15          5b9a463, run R22
 Die             144.18 x 103.68 um        141.48 x 101.52 um        144.18 x 102.06 um
 Core            142.02 x 101.52 um        139.32 x 99.36 um         142.02 x 99.90 um
 Die area        14,949 um2                14,363 um2                14,715 um2

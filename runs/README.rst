@@ -38,4 +38,5 @@ R18  f7a6d00  7         final          +2.9    0       +11.6    0         0    7
 R19  3f5f549  7         sign-off       +37.7   0       +12.7    0         0    7,365     59,502
 R20  31cb329  7         stopped        --      --      --       0         0    --        --
 R21  a66144c  7         make signoff   +37.7   0       +12.7    0         0    7,365     59,502
+R22  5b9a463  7         make signoff   +37.7   0       +12.7    0         0    7,365     59,502
 ===  =======  ========  =============  ======  ======  =======  ========  ===  ========  ======

@@ -21,40 +21,39 @@ memories below the keep-out in the northeast corner.
 ## Release 2.0
 
 Release 2.0 is the 1.0 GHz speed grade of the block. Its build inputs are
-commit 31cb329, and its records follow in the commits after it. Function,
-formats, FFE_TAPS, throughput per cycle, memories, ports, pin edges, keep-out, modes,
-scan and clock gating are those of release 1.1, and every budget is the same
-in absolute terms, so the timing at 1.0 ns covers the 800 MHz grade too, and
-the bench runs at both periods. A trial of the
-1.1 RTL at 1.0 ns (run R16) found the configuration selects on the branch
-metric cycle, so the levels, BM_SHIFT and P are registered in their selected
-form and the branch metric unit and the FFE take registered copies of the
-mode (specification section 2.3). No stage is added, so the latency of 75
-cycles and the traceback window are unchanged. SLVT is offered to the timing
-repairs after the clock tree and after global route and to the ECO stage.
-The netlist grew by 115 um2, and the block carries spare cells for later
-metal-only ECOs, so the outline was derived again at 54%: a die of
-144.18 x 102.06 um (14,715 um2) with the width of release 1.0
-(specification section 6.1). The timing models now carry the early
-clock-to-output beside the late one.
+commit 5b9a463, and its records follow in the commits after it. The flow's
+inputs are those of commit 31cb329, and the two commits after it change only
+the proofs in `formal/`. Function, formats, FFE_TAPS, throughput per cycle,
+memories, ports, pin edges, keep-out, modes, scan and clock gating are those
+of release 1.1, and every budget is the same in absolute terms, so the
+timing at 1.0 ns covers the 800 MHz grade too, and the bench runs at both
+periods. A trial of the 1.1 RTL at 1.0 ns (run R16) found the configuration
+selects on the branch metric cycle, so the levels, BM_SHIFT and P are
+registered in their selected form and the branch metric unit and the FFE
+take registered copies of the mode (specification section 2.3). No stage is
+added, so the latency of 75 cycles and the traceback window are unchanged.
+SLVT is offered to the timing repairs after the clock tree and after global
+route and to the ECO stage. The netlist grew by 115 um2, and the block
+carries spare cells for later metal-only ECOs, so the outline was derived
+again at 54%: a die of 144.18 x 102.06 um (14,715 um2) with the width of
+release 1.0 (specification section 6.1). The timing models now carry the
+early clock-to-output beside the late one.
 
-Release 2.0 is not signed off from a clean checkout yet. Run R19, the
-working build from which commit 31cb329 took its views and recorded figures,
-passed every own check and gave SIGNOFF PASS in the full sign-off run and
-in the `--release` run. Run R20, one `make signoff` from a clean checkout of 31cb329 on
-an empty build folder, rebuilt a final database byte-identical to R19's, but
-its proofs of the surviving control mutants were still running after 95
-minutes, against 40 in release 1.1, and the run had not ended when these
-records were written (run record R20). Until it ends with SIGNOFF PASS in
-both sign-off runs, release 2.0 stands on R19 alone. The commits after
-31cb329 change only `README.md`, `doc/` and `runs/`, which no step of the
-build reads.
+Release 2.0 rests on run R22, one `make signoff` from a clean checkout of
+5b9a463 on an empty build folder, which gave SIGNOFF PASS in the full and
+the `--release` run with every own check passing. Its final database is
+byte-identical to that of run R19, the working build from which the views
+and recorded figures were taken. The first `make signoff` of the 2.0 inputs
+(run R20, commit 31cb329) was stopped after 98 minutes in the proofs of the
+surviving control mutants, since the pair that they compare holds 137 more
+registers in 2.0. The proofs now start in the state of one reset edge
+(specification section 9, records R20 to R22).
 
 The targets and the figures of releases 1.1 and 2.0 are listed in the
 following table. The SRAM views are typical only, so the figures that rest
 on the memories are estimates.
 
-| Target | Specification | Release 1.1, R15 at 51cf6a9 | Release 2.0, R19 (database of 31cb329) |
+| Target | Specification | Release 1.1, R15 at 51cf6a9 | Release 2.0, R22 at 5b9a463 |
 |---|---|---|---|
 | Core clock | 800 MHz in 1.x, 1.0 GHz in 2.0, at SS, 0.63 V, 100 C | +13.3 ps worst setup slack at 1.25 ns | +37.7 ps worst setup slack at 1.0 ns, sign-off timing with extracted parasitics, both modes |
 | Hold | met at SS and FF | +13.9 ps worst (FF) | +12.7 ps worst (FF) |
@@ -77,7 +76,7 @@ on the memories are estimates.
 | Power | at the workload | 19.61 mW at 800 MHz | 24.37 mW at 1.0 GHz at SS (estimate: 15.40 mW of it the memories, by their Liberty and stated power) |
 | Timing models | early and late clock-to-output in 2.0 | late only, early arrival up to 16 ps late | early and late models at SS and FF, within 0.6 ps of flat timing |
 | Spare cells | about 1% of the cells in 2.0 | none | 503 in 62 groups, 72.2 um2 |
-| Sign-off | SIGNOFF PASS, and the own checks pass | SIGNOFF PASS in the full and the `--release` run | R19: SIGNOFF PASS in the full and the `--release` run, every own check passes; R20 from a clean checkout not ended (record R20) |
+| Sign-off | SIGNOFF PASS, and the own checks pass | SIGNOFF PASS in the full and the `--release` run | R22: SIGNOFF PASS in the full and the `--release` run from a clean checkout, every own check passes |
 
 Several figures got worse, for reasons that follow from the grade. Power
 rose from 19.61 to 24.37 mW, because the clock is 25% faster and the memory
@@ -94,13 +93,6 @@ branch metric shifter (record R19).
 
 ## Open in 2.0
 
-- The `make signoff` from a clean checkout of 31cb329 (run R20) had not
-  ended when these records were written. Its flow rebuilt R19's final
-  database byte for byte, but its proofs of the two surviving control
-  mutants ran past 95 minutes, against 40 in release 1.1, since the core
-  registers that they compare hold 137 more registers. They stop undecided
-  at 7,000 seconds, which fails the run. Release 2.0 is signed off only on
-  the working build R19 until R20 ends with SIGNOFF PASS.
 - The worst setup path, +37.7 ps, runs from the registered BM_SHIFT,
   whose flop drives 30 loads through one inverter, into a branch metric.
   A decoded copy of the shift for each group of branches would be next. The
@@ -186,7 +178,7 @@ Other targets:
 | `make spare-table` | writes the list of spare cells of the integration notes from the final database |
 | `make feed-points`, `feed-points-check` | writes the supply feed points of the ir check from the final layout, or compares them with the committed table |
 | `make signoff` | the whole run from a clean checkout: the bench and the proofs beside the flow to GDS, the ECO stage, the own checks, the views and their read-back, and `signoff` on every check, then again with `--release`; about two hours, outside CI |
-| `make formal` | the proofs of the surviving control mutants, about 40 minutes |
+| `make formal` | the proofs of the surviving control mutants, 53 and 68 minutes beside the flow in run R22 |
 | `make doc-image` | draws the README picture from the final database, cells coloured by unit |
 
 `scripts/report_loop.tcl` reports the state metric loop's slack and Vt mix
