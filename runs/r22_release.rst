@@ -42,6 +42,13 @@ The sign-off run and the release run, whose report.json carries
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS eq_slice: 30 passed; not applicable: frozen, antenna, levels, faults
 
+A third sign-off run on the same build with ``--record`` wrote
+``runs/signoff.csv`` again, and the file came out byte-identical to the
+committed table of run R19::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS eq_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
 Every target of the README is shown for release 1.1 (run R15) and release
 2.0 (this run) in the following table.
 
