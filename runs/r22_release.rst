@@ -16,7 +16,7 @@ reset edge (record R20). It ran beside the end of run R21 until 14:05.
 Every step passed. The flow reached its final stage with a database
 byte-identical to those of R19, R20 and R21, so every figure equals R19's,
 and the feed point check found the committed table unchanged. Both proofs
-closed beside the flow, which at first shared the machine with R21::
+closed beside the flow, which at first ran beside the end of R21::
 
     b1e27c86671e58f74e4fcd3ed2f1258a  rel22/.../base/6_final.odb
     SBY 13:07:19 [tap_write_engine_observable] DONE (FAIL, rc=0)
