@@ -178,9 +178,11 @@ views-check:
 	$(call views_check_step,EQ_STEP=constraints EQ_CORNER=ss EQ_MODE=shift EQ_LIBS='$(call flow_setting,SLOW_LIB_FILES)' $(VIEWS_CHECK),constraints_ss_shift)
 	$(call views_check_step,EQ_STEP=constraints EQ_CORNER=ff EQ_MODE=func EQ_LIBS='$(call flow_setting,FAST_LIB_FILES)' $(VIEWS_CHECK),constraints_ff_func)
 	$(call views_check_step,EQ_STEP=constraints EQ_CORNER=ff EQ_MODE=shift EQ_LIBS='$(call flow_setting,FAST_LIB_FILES)' $(VIEWS_CHECK),constraints_ff_shift)
-	$(call views_check_step,EQ_STEP=flat EQ_CORNER=ss EQ_SDC=$(VIEWS_SDC) EQ_LIBS='$(call flow_setting,SLOW_LIB_FILES)' $(VIEWS_CHECK),flat_ss)
+	$(call views_check_step,EQ_STEP=flat EQ_CORNER=ss EQ_MODE=func EQ_SDC=$(VIEWS_SDC) EQ_LIBS='$(call flow_setting,SLOW_LIB_FILES)' $(VIEWS_CHECK),flat_ss_func)
+	$(call views_check_step,EQ_STEP=flat EQ_CORNER=ss EQ_MODE=shift EQ_SDC=$(VIEWS_SDC) EQ_LIBS='$(call flow_setting,SLOW_LIB_FILES)' $(VIEWS_CHECK),flat_ss_shift)
 	$(call views_check_step,EQ_STEP=model EQ_CORNER=ss $(VIEWS_CHECK),model_ss)
-	$(call views_check_step,EQ_STEP=flat EQ_CORNER=ff EQ_SDC=$(VIEWS_SDC) EQ_LIBS='$(call flow_setting,FAST_LIB_FILES)' $(VIEWS_CHECK),flat_ff)
+	$(call views_check_step,EQ_STEP=flat EQ_CORNER=ff EQ_MODE=func EQ_SDC=$(VIEWS_SDC) EQ_LIBS='$(call flow_setting,FAST_LIB_FILES)' $(VIEWS_CHECK),flat_ff_func)
+	$(call views_check_step,EQ_STEP=flat EQ_CORNER=ff EQ_MODE=shift EQ_SDC=$(VIEWS_SDC) EQ_LIBS='$(call flow_setting,FAST_LIB_FILES)' $(VIEWS_CHECK),flat_ff_shift)
 	$(call views_check_step,EQ_STEP=model EQ_CORNER=ff $(VIEWS_CHECK),model_ff)
 	@test ! -s $(VIEWS_CHECK_FAIL) || { echo "views-check: FAIL: $$(tr '\n' ' ' < $(VIEWS_CHECK_FAIL))"; exit 1; }
 	@echo "views-check: PASS, every view read back"

@@ -23,18 +23,24 @@ set mode   [expr {[info exists ::env(EQ_MODE)] ? $::env(EQ_MODE) : "func"}]
 if {$step ni {constraints flat model} || $corner ni {ss ff} || $mode ni {func shift}} {
   fail "unknown step '$step', corner '$corner' or mode '$mode'"
 }
-set tag [expr {$step eq "constraints" ? "${step}_${corner}_$mode" : "${step}_$corner"}]
+set tag [expr {$step eq "model" ? "${step}_$corner" : "${step}_${corner}_$mode"}]
 
 # Warnings that may stand, by number
 set allowed_warnings {
   1212 "the platform's cell libraries put timing groups on a few output pins, which the reader skips"
 }
 
-# Ports compared between model and flat timing
+# Ports compared between model and flat timing, by clock and mode. The scan
+# outputs are timed flat in shift mode, where the chip times them. Each mode
+# is a flat step of its own, because the sign-off constraint helpers refuse
+# a second read of the constraints in one session.
 set port_groups {
-  smp   {smp_valid smp_start smp_data[*]}
-  phase {phase[*]}
-  dec   {dec_valid dec_bits[*] dec_first dec_last dec_tag[*]}
+  smp         clk   func   {smp_valid smp_start smp_data[*]}
+  phase       clk   func   {phase[*]}
+  dec         clk   func   {dec_valid dec_bits[*] dec_first dec_last dec_tag[*]}
+  ahb         hclk  func   {ahb_hrdata[*] ahb_hreadyout ahb_hresp}
+  core_scan   clk   shift  {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+  fabric_scan hclk  shift  {scan_out[7]}
 }
 
 # Models and flat timing may differ by 2 ps at most, in setup, hold, and
@@ -53,17 +59,20 @@ set bound_ps 2.0
 # model's constraints do: data delay from the port, less the clock latency
 # to the register, plus its check. Clock-to-output counts from the launch
 # edge at time zero to the port. Each port is timed for a rising and a
-# falling transition on its own.
-proc port_timing {} {
+# falling transition on its own, against its own clock only.
+proc port_timing {modes} {
   set result {}
-  dict for {group patterns} $::port_groups {
+  foreach {group clock group_mode patterns} $::port_groups {
+    if {$group_mode ni $modes} {
+      continue
+    }
     foreach port [get_ports $patterns] {
       set name [get_full_name $port]
       foreach transition {rise fall} {
         if {[get_property $port direction] eq "input"} {
           foreach {quantity delay} {setup max hold min} {
             set worst ""
-            foreach path [find_timing_paths -${transition}_from $port -path_delay $delay -group_path_count 20 -endpoint_path_count 2] {
+            foreach path [find_timing_paths -${transition}_from $port -to [get_clocks $clock] -path_delay $delay -group_path_count 20 -endpoint_path_count 2] {
               if {![$path is_check]} {
                 continue
               }
@@ -77,15 +86,15 @@ proc port_timing {} {
               }
             }
             if {$worst eq ""} {
-              fail "$name $transition reaches no register in $delay timing"
+              fail "$name $transition reaches no $clock register in $delay timing"
             }
             dict set result $group $quantity "$name $transition" $worst
           }
         } else {
           foreach {quantity delay} {late max early min} {
-            set paths [find_timing_paths -${transition}_to $port -path_delay $delay -group_path_count 20 -endpoint_path_count 2]
+            set paths [find_timing_paths -from [get_clocks $clock] -${transition}_to $port -path_delay $delay -group_path_count 20 -endpoint_path_count 2]
             if {[llength $paths] == 0} {
-              fail "no register reaches $name $transition in $delay timing"
+              fail "no $clock register reaches $name $transition in $delay timing"
             }
             set values [lmap path $paths {get_property [lindex [get_property $path points] end] arrival}]
             set worst  [tcl::mathfunc::[expr {$delay eq "max" ? "max" : "min"}] {*}$values]
@@ -104,6 +113,10 @@ proc port_timing {} {
 
 file mkdir $views/logs
 set log $views/logs/check_$tag.log
+set flat_file $views/logs/check_flat_${corner}_$mode.dict
+if {$step eq "flat"} {
+  file delete $flat_file
+}
 sta::redirect_file_begin $log
 
 if {[catch {
@@ -115,41 +128,6 @@ if {[catch {
         error "[file tail $file] is missing"
       }
       read_liberty -$delay $file
-    }
-
-    # Arcs of every compared port, in both models
-    foreach library [list eq_slice_$corner eq_slice_${corner}_early] {
-      set cell [get_lib_cells -quiet $library/eq_slice]
-      if {[llength $cell] != 1} {
-        error "$library holds no eq_slice cell"
-      }
-      set arcs [dict create]
-      foreach arc_set [$cell timing_arc_sets] {
-        set from [$arc_set from]
-        if {$from ne "NULL" && [$from name] eq "clk"} {
-          foreach arc [$arc_set timing_arcs] {
-            dict set arcs [list [[$arc_set to] name] [$arc_set role] [$arc to_edge_name]] 1
-          }
-        }
-      }
-      dict for {group patterns} $port_groups {
-        set roles [expr {$group eq "dec" ? {{Reg Clk to Q}} : {setup hold}}]
-        foreach pattern $patterns {
-          set ports [$cell find_liberty_ports_matching $pattern 0 0]
-          if {[llength $ports] == 0} {
-            error "$library has no port $pattern"
-          }
-          foreach port $ports {
-            foreach role $roles {
-              foreach edge {rise fall} {
-                if {![dict exists $arcs [list [$port name] $role $edge]]} {
-                  error "$library has no $role arc from clk to [$port name] $edge"
-                }
-              }
-            }
-          }
-        }
-      }
     }
 
     # The model is placed in a wrapper with the netlist's ports, as the
@@ -177,14 +155,60 @@ if {[catch {
     read_verilog $views/logs/eq_slice_model.v
     link_design eq_slice_model
 
+    # Arcs of every compared port from its clock, in both models
+    foreach library [list eq_slice_$corner eq_slice_${corner}_early] {
+      set cell [get_lib_cells -quiet $library/eq_slice]
+      if {[llength $cell] != 1} {
+        error "$library holds no eq_slice cell"
+      }
+      set arcs [dict create]
+      foreach arc_set [$cell timing_arc_sets] {
+        set from [$arc_set from]
+        if {$from ne "NULL"} {
+          foreach arc [$arc_set timing_arcs] {
+            dict set arcs [list [$from name] [[$arc_set to] name] [$arc_set role] [$arc to_edge_name]] 1
+          }
+        }
+      }
+      foreach {group clock group_mode patterns} $port_groups {
+        foreach pattern $patterns {
+          set ports [$cell find_liberty_ports_matching $pattern 0 0]
+          if {[llength $ports] == 0} {
+            error "$library has no port $pattern"
+          }
+          foreach port $ports {
+            set name  [$port name]
+            set roles [expr {[get_property [get_ports $name] direction] eq "input" ? {setup hold} : {{Reg Clk to Q}}}]
+            foreach role $roles {
+              foreach edge {rise fall} {
+                if {![dict exists $arcs [list $clock $name $role $edge]]} {
+                  error "$library has no $role arc from $clock to $name $edge"
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+
     # Clocks of the flat timing, and the port loads and derates of the
     # constraints. The chip's derates reach the model's delays but not its
     # setup and hold. The clocks must be propagated, because with ideal ones
-    # the timer takes the block's own clock latency out of every arc.
-    set flat [open $views/logs/check_flat_$corner.dict]
-    set flat_timing [read $flat]
-    close $flat
-    foreach {clock period} [dict get $flat_timing periods] {
+    # the timer takes the block's own clock latency out of every arc. The
+    # model has one set of arcs for both modes, and clock-to-output counts
+    # from the launch edge, so the functional periods serve the scan ports
+    # too.
+    set flat_timing [dict create]
+    foreach flat_mode [lsort -unique [lmap {group clock group_mode patterns} $port_groups {set group_mode}]] {
+      set file $views/logs/check_flat_${corner}_$flat_mode.dict
+      if {![file readable $file]} {
+        error "[file tail $file] is missing, the flat timing of $flat_mode mode at $corner was not taken"
+      }
+      set input [open $file]
+      dict set flat_timing $flat_mode [read $input]
+      close $input
+    }
+    foreach {clock period} [dict get $flat_timing func periods] {
       create_clock -name $clock -period $period [get_ports $clock]
     }
     set_propagated_clock [all_clocks]
@@ -201,10 +225,15 @@ if {[catch {
     if {[llength [lsearch -all $taken set_load]] == 0 || [llength [lsearch -all $taken set_timing_derate]] < 2} {
       error "eq_slice_func.sdc gives no port loads or no early and late derates"
     }
-    set inputs  [get_ports [concat [dict get $port_groups smp] [dict get $port_groups phase]]]
-    set outputs [get_ports [dict get $port_groups dec]]
-    set_input_delay  0 -clock clk $inputs
-    set_output_delay 0 -clock clk $outputs
+    foreach {group clock group_mode patterns} $port_groups {
+      foreach port [get_ports $patterns] {
+        if {[get_property $port direction] eq "input"} {
+          set_input_delay 0 -clock $clock $port
+        } else {
+          set_output_delay 0 -clock $clock $port
+        }
+      }
+    }
   } else {
     if {![info exists ::env(EQ_LIBS)] || [llength $::env(EQ_LIBS)] == 0} {
       error "EQ_LIBS names no Liberty file"
@@ -221,7 +250,7 @@ if {[catch {
     } else {
       # Flat reference, as in sign-off but without the port drivers, as
       # the models were written
-      set ::SIGNOFF_MODE      func
+      set ::SIGNOFF_MODE      $mode
       set ::EQ_VIEW_NO_DRIVER 1
       set ::clock_tree_built  1
       read_sdc $::env(EQ_SDC)
@@ -319,34 +348,48 @@ if {$step eq "constraints"} {
 # Model against flat timing
 # ===========================================================================
 
-set timing [port_timing]
+set timing [port_timing [expr {$step eq "flat" ? $mode : {func shift}}]]
 
 if {$step eq "flat"} {
   set periods {}
   foreach clock [all_clocks] {
     lappend periods [get_name $clock] [get_property $clock period]
   }
-  set output [open $views/logs/check_flat_$corner.dict w]
+  set output [open $flat_file w]
   puts $output [list periods $periods timing $timing]
   close $output
-  puts "check_views: $tag: flat port timing in $views/logs/check_flat_$corner.dict"
+  puts "check_views: $tag: flat port timing in $flat_file"
   exit 0
 }
 
-set flat_timing [dict get $flat_timing timing]
 set failures {}
 puts ""
-puts [format "%-6s %-6s %-22s %9s %9s %9s   %s" corner group quantity "model ps" "flat ps" "diff ps" "largest port diff"]
-dict for {group quantities} $timing {
-  dict for {quantity ports} $quantities {
+puts [format "%-6s %-11s %-22s %9s %9s %9s   %s" corner group quantity "model ps" "flat ps" "diff ps" "largest port diff"]
+foreach {group clock group_mode patterns} $port_groups {
+  set flat_group [dict get $flat_timing $group_mode timing]
+  if {![dict exists $flat_group $group]} {
+    fail "$tag: check_flat_${corner}_$group_mode.dict holds no $group timing"
+  }
+  set flat_group [dict get $flat_group $group]
+  dict for {quantity ports} $flat_group {
+    if {![dict exists $timing $group $quantity]} {
+      fail "$tag: $group has flat $quantity timing but none in the models"
+    }
+    dict for {port value} $ports {
+      if {![dict exists $timing $group $quantity $port]} {
+        fail "$tag: $port has flat $quantity timing but none in the models"
+      }
+    }
+  }
+  dict for {quantity ports} [dict get $timing $group] {
     set model_worst ""
     set flat_worst  ""
     set largest     ""
     dict for {port value} $ports {
-      if {![dict exists $flat_timing $group $quantity $port]} {
-        fail "$port has no flat $quantity timing"
+      if {![dict exists $flat_group $quantity $port]} {
+        fail "$tag: $port has no flat $quantity timing in $group_mode mode"
       }
-      set flat_value [dict get $flat_timing $group $quantity $port]
+      set flat_value [dict get $flat_group $quantity $port]
       set pick [expr {$quantity eq "early" ? "min" : "max"}]
       set model_worst [expr {$model_worst eq "" ? $value : [tcl::mathfunc::$pick $model_worst $value]}]
       set flat_worst  [expr {$flat_worst eq "" ? $flat_value : [tcl::mathfunc::$pick $flat_worst $flat_value]}]
@@ -355,11 +398,12 @@ dict for {group quantities} $timing {
         set largest [list $port $diff]
       }
       if {abs($diff) > $bound_ps} {
-        lappend failures [format "%s %s %s differs by %.1f ps" $corner $port $quantity $diff]
+        lappend failures [format "%s %s %s from %s: model %.1f ps, flat %.1f ps in %s mode, differs by %.1f ps" \
+          $corner $port $quantity $clock $value $flat_value $group_mode $diff]
       }
     }
     set label [dict get {setup setup hold hold late "clock-to-output late" early "clock-to-output early"} $quantity]
-    puts [format "%-6s %-6s %-22s %9.1f %9.1f %9.1f   %.1f (%s)" $corner $group $label \
+    puts [format "%-6s %-11s %-22s %9.1f %9.1f %9.1f   %.1f (%s)" $corner $group $label \
       $model_worst $flat_worst [expr {round(10 * ($model_worst - $flat_worst)) / 10.0}] \
       [expr {round(10 * [lindex $largest 1]) / 10.0}] [lindex $largest 0]]
   }
@@ -370,4 +414,5 @@ if {[llength $failures] > 0} {
   puts [join [lrange $failures 0 19] "\n"]
   fail "$tag: [llength $failures] port timings of eq_slice_$corner.lib and eq_slice_${corner}_early.lib differ from flat timing by more than $bound_ps ps"
 }
-puts "check_views: $tag: eq_slice_$corner.lib and eq_slice_${corner}_early.lib agree with flat timing within $bound_ps ps in setup, hold and early and late clock-to-output at every compared port"
+set groups [lmap {group clock group_mode patterns} $port_groups {set group}]
+puts "check_views: $tag: eq_slice_$corner.lib and eq_slice_${corner}_early.lib agree with flat timing within $bound_ps ps in setup, hold and early and late clock-to-output at every port of [join $groups {, }]"
