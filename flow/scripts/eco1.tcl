@@ -316,7 +316,6 @@ foreach net [$block getNets] {
   }
 }
 
-global_route -start_incremental
 
 # ===========================================================================
 # Core side: decode of 0x020, response and strobe
@@ -433,17 +432,13 @@ foreach gate $eco_gates {
   utl::info FLW 1112 [format "eco1: %-18s %-6s %-22s as %-6s %5s um from its pins" $name $function $spare $kind $distance]
 }
 
-if {[info exists ::env(EQ_ECO1_NETLIST_ONLY)]} {
-  write_db $results_dir/eco1_netlist.odb
-  exit 0
-}
-
 # ===========================================================================
-# Routing
+# Touched nets
 # ===========================================================================
 
 # Only the nets whose pins changed lose their wires: the new nets, the old
-# nets that gave up or took a pin, and the tie nets of the used spares
+# nets that gave up or took a pin, and the tie nets of the used spares.
+# Every other wire of 2.0 stays as it is.
 set touched {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -460,48 +455,11 @@ foreach net [$block getNets] {
 }
 utl::info FLW 1113 "eco1: [llength $touched] nets to route: [lsort $touched]"
 
-global_route -end_incremental
-
-set_thread_count 4
-set drc_report  $::env(REPORTS_DIR)/7_eco1_drc.rpt
-set route_start [clock seconds]
-detailed_route -output_drc $drc_report -verbose 1
-
-set markers 0
-if {[file readable $drc_report]} {
-  set report [open $drc_report]
-  set markers [regexp -all -line {^violation type} [read $report]]
-  close $report
-} else {
-  utl::error FLW 1114 "eco1: the router wrote no report $drc_report"
-}
-set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
-
-# ===========================================================================
-# Result
-# ===========================================================================
-
-write_db $results_dir/6_1_fill.odb
-file copy -force $source_dir/6_final.sdc $results_dir/6_1_fill.sdc
-file copy -force $source_dir/6_final.sdc $results_dir/6_final.sdc
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/7_eco1.spef
-read_spef -corner slow $::env(OBJECTS_DIR)/7_eco1.spef
-read_spef -corner fast $::env(OBJECTS_DIR)/7_eco1.spef
-
-set after [timing_figures after]
-utl::info FLW 1115 [format "eco1: %d spare gates, %d nets routed in %.1f min, %d DRC markers, %.1f min in all" \
-                     [llength $eco_gates] [llength $touched] $route_minutes $markers \
-                     [expr {([clock seconds] - $start_time) / 60.0}]]
-
-foreach {setup hold} $after {
-  if {$setup < 0.0 || $hold < 0.0} {
-    set failed 1
-  }
-}
-if {[info exists failed] || $markers > 0} {
-  file rename -force $results_dir/6_1_fill.odb $results_dir/7_eco1-failed.odb
-  utl::error FLW 1116 "eco1: the patched layout misses timing or has DRC markers, kept as 7_eco1-failed.odb"
-}
+# The patched database, and the DEF and net list that the routing session
+# reads
+write_db $results_dir/7_eco1_patched.odb
+write_def $::env(OBJECTS_DIR)/7_eco1_patched.def
+set output [open $::env(OBJECTS_DIR)/7_eco1_touched.txt w]
+puts $output [join [lsort $touched] \n]
+close $output
+utl::info FLW 1114 [format "eco1: patch written in %.1f min" [expr {([clock seconds] - $start_time) / 60.0}]]

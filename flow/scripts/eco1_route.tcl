@@ -1,0 +1,118 @@
+# ===========================================================================
+# eco1_route.tcl : routes ECO 1's touched nets around every other wire
+# ===========================================================================
+
+# The router moves the wires of neighbouring nets as it pleases, so it works
+# on a scratch copy read from DEF, in which every other signal net is made
+# special and its wires become fixed special wires. The routes of the
+# touched nets are then copied into the patched database by eco1_splice.tcl.
+
+set start_time [clock seconds]
+set objects    $::env(OBJECTS_DIR)
+
+foreach name {7_eco1_patched.def 7_eco1_touched.txt} {
+  if {![file readable $objects/$name]} {
+    utl::error FLW 1121 "eco1_route: cannot read $objects/$name"
+  }
+}
+
+# ===========================================================================
+# Scratch design
+# ===========================================================================
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $objects/7_eco1_patched.def
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+set input [open $objects/7_eco1_touched.txt]
+set touched [split [string trim [read $input]] \n]
+close $input
+foreach name $touched {
+  if {[$block findNet $name] eq "NULL"} {
+    utl::error FLW 1122 "eco1_route: no net $name in the patched design"
+  }
+}
+
+# ===========================================================================
+# Held nets
+# ===========================================================================
+
+# Each shape of a held net's wire becomes a special box, vias as their cut
+# and enclosure boxes, so that the router keeps its spacing to them and
+# leaves them in place
+set held   0
+set boxes  0
+set path   [odb::dbWirePath]
+set pshape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getName] in $touched || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $pshape]} {
+      set shape [$pshape cget -shape]
+      if {![$shape isVia]} {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        incr boxes
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set via_boxes [$via getBoxes]
+      set x0 [tcl::mathfunc::min {*}[lmap box $via_boxes {$box xMin}]]
+      set y0 [tcl::mathfunc::min {*}[lmap box $via_boxes {$box yMin}]]
+      set dx [expr {[$shape xMin] - $x0}]
+      set dy [expr {[$shape yMin] - $y0}]
+      foreach box $via_boxes {
+        odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+          [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}] NONE
+        incr boxes
+      }
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  $net setSpecial
+  incr held
+}
+utl::info FLW 1123 [format "eco1_route: %d nets held as %d special boxes, %d nets to route, %.1f min" \
+                      $held $boxes [llength $touched] [expr {([clock seconds] - $start_time) / 60.0}]]
+
+# ===========================================================================
+# Routing
+# ===========================================================================
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -verbose
+
+set_thread_count 4
+set drc_report $::env(REPORTS_DIR)/7_eco1_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+set markers 0
+if {[file readable $drc_report]} {
+  set report [open $drc_report]
+  set markers [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+if {$markers > 0} {
+  utl::error FLW 1124 "eco1_route: $markers DRC markers after routing, in $drc_report"
+}
+
+foreach name $touched {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    utl::error FLW 1125 "eco1_route: $name has no route"
+  }
+}
+
+write_db $objects/7_eco1_routed.odb
+utl::info FLW 1126 [format "eco1_route: %d nets routed, %.1f min in all" \
+                      [llength $touched] [expr {([clock seconds] - $start_time) / 60.0}]]
