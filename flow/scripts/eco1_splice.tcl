@@ -93,7 +93,10 @@ proc copy_wire {source_net net} {
         dict set junctions [$decoder getJunctionId] [$encoder addTechVia $via]
       } \
       $::odb::dbWireDecoder_RECT {
-        $encoder addRect {*}[$decoder getRect]
+        # getRect has no Tcl binding. The four offsets are the data words
+        # from the opcode's index on.
+        set index [$decoder getJunctionId]
+        $encoder addRect {*}[lmap offset {0 1 2 3} {$source_wire getData [expr {$index + $offset}]}]
       } \
       $::odb::dbWireDecoder_ITERM {
         set source_iterm [$decoder getITerm]
@@ -120,8 +123,10 @@ foreach name $touched {
     utl::error FLW 1134 "eco1_splice: $name is missing or has no route"
   }
   copy_wire $source_net $net
-  if {[[$net getWire] getLength] != [[$source_net getWire] getLength]} {
-    utl::error FLW 1135 "eco1_splice: the copy of $name differs in length from its route"
+  set copy  [$net getWire]
+  set route [$source_net getWire]
+  if {[$copy length] != [$route length] || [$copy count] != [$route count]} {
+    utl::error FLW 1135 "eco1_splice: the copy of $name differs in size from its route"
   }
 }
 utl::info FLW 1136 "eco1_splice: routes of [llength $touched] nets copied"
