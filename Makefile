@@ -12,7 +12,7 @@ BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', '
 # Runs that name no period take the first clock's, added last as sign-off does
 BENCH_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 
-.PHONY: all ci ci-flow signoff feed-points feed-points-check model cases-check bench signoff-ci early views-keep pin-table spare-table doc-image clean
+.PHONY: all ci ci-flow signoff signoff-eq_slice signoff-ci-eco1 feed-points feed-points-check model cases-check bench signoff-ci early views-keep pin-table spare-table doc-image clean
 
 all: ci
 
@@ -24,10 +24,12 @@ model:
 	$(PYTHON) model/selftest.py
 	$(PYTHON) model/check_payload.py
 
+# The cases of ECO 1 in tests/cases/eco1 come from the patched model and
+# are checked by eco1-cases-check
 cases-check:
 	rm -rf $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
-	diff -r tests/cases $(BUILD)/cases
+	diff -r -x eco1 tests/cases $(BUILD)/cases
 
 # ---------------------------------------------------------------------------
 # Testbench on the RTL (own quick runs; sign-off runs the same bench)
@@ -62,10 +64,17 @@ bench: $(BUILD)/bench/Veq_slice_tb
 include scripts/checks.mk
 
 # ---------------------------------------------------------------------------
-# Proofs of surviving control mutants (about 40 minutes, outside CI)
+# Proofs of surviving control mutants (about an hour, outside CI)
 # ---------------------------------------------------------------------------
 
 include formal/formal.mk
+
+# ---------------------------------------------------------------------------
+# ECO 1 on release 2.0
+# ---------------------------------------------------------------------------
+
+include eco/eco1.mk
+include eco/eco1_bench.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -83,8 +92,15 @@ ci-flow: flow-gp
 	$(MAKE) floorplan-check FLOW_PLACED=$(FLOW_RESULTS)/3_3_place_gp.odb
 	$(MAKE) early
 
+# ECO 1's patched sources, its generated cases and its lock, design and
+# bench checks
+signoff-ci-eco1:
+	$(MAKE) eco1-sources
+	$(MAKE) eco1-cases-check
+	$(SIGNOFF) run $(ECO1_CONFIG) -j 4 --only lock,design,bench --out $(BUILD)/signoff/ci_eco1
+
 ci: model cases-check
-	$(MAKE) -j 3 signoff-ci ci-flow bench
+	$(MAKE) -j 4 signoff-ci ci-flow bench signoff-ci-eco1
 
 # Whole run from a clean checkout: flow to GDS, the ECO stage, the own
 # checks, the views and sign-off. The ECO variant holds the final layout,
@@ -99,16 +115,24 @@ FEED_POINTS := signoff/eq_slice.feed.toml
 feed-points:
 	EQ_DB=$(FLOW_FINAL) EQ_OUT=$(FEED_POINTS) openroad -exit -no_init scripts/feed_points.tcl
 
-feed-points-check:
-	mkdir -p $(BUILD)/checks
-	EQ_DB=$(FLOW_FINAL) EQ_OUT=$(BUILD)/checks/feed.toml openroad -exit -no_init scripts/feed_points.tcl
-	diff $(FEED_POINTS) $(BUILD)/checks/feed.toml
+FEED_CHECK_DIR ?= $(BUILD)/checks
 
-# The proofs take about 40 minutes each on one thread and the bench's build
-# about ten, so they run beside the flow, whose thread count is pinned.
+feed-points-check:
+	mkdir -p $(FEED_CHECK_DIR)
+	EQ_DB=$(FLOW_FINAL) EQ_OUT=$(FEED_CHECK_DIR)/feed.toml openroad -exit -no_init scripts/feed_points.tcl
+	diff $(FEED_POINTS) $(FEED_CHECK_DIR)/feed.toml
+
+# The proofs take about an hour each on one thread (53 and 68 minutes in
+# run R22) and the bench's build about ten minutes, so they run beside the
+# flow, whose thread count is pinned. The patched RTL of ECO 1 is
+# synthesized beside them too. Once release 2.0's database is final, its
+# checks and sign-off run beside the ECO, its checks and its sign-off.
 signoff: model cases-check
-	$(MAKE) -j 4 bench flow-final formal
+	$(MAKE) -j 5 bench flow-final formal eco1-synth
 	$(MAKE) flow-eco
+	$(MAKE) -j 2 signoff-eq_slice eco1
+
+signoff-eq_slice:
 	$(MAKE) floorplan-check FLOW_PLACED=$(FLOW_FINAL)
 	EQ_DB=$(FLOW_FINAL) EQ_SPEF=$(ECO_RESULTS)/6_final.spef EQ_LOOP_MET=1 openroad -exit -no_init scripts/report_loop.tcl
 	EQ_DB=$(FLOW_FINAL) EQ_SPEF=$(ECO_RESULTS)/6_final.spef openroad -exit -no_init scripts/report_clocks.tcl

@@ -11,13 +11,14 @@ ECO1_SYNTH_VARIANT = eco1_synth
 ECO1_VARIANT       = eco1
 ECO1_RESULTS       = $(FLOW_WORK)/results/asap7/eq_slice/$(ECO1_VARIANT)
 ECO1_FINAL         = $(ECO1_RESULTS)/6_final.odb
+ECO1_OBJECTS       = $(FLOW_WORK)/objects/asap7/eq_slice/$(ECO1_VARIANT)
 ECO1_ORFS          = $(ORFS) FLOW_VARIANT=$(ECO1_VARIANT)
 
 # The ECO starts from release 2.0's final database as run R22 built it
 ECO1_START     = $(ECO_RESULTS)/6_final.odb
 ECO1_START_MD5 = b1e27c86671e58f74e4fcd3ed2f1258a
 
-.PHONY: eco1-sources eco1-start-check eco1-synth flow-eco1 eco1-checks eco1-views eco1-signoff
+.PHONY: eco1-sources eco1-start-check eco1-synth flow-eco1 eco1-checks eco1-views eco1-views-keep eco1-signoff eco1 eco1-spare-table
 
 # ---------------------------------------------------------------------------
 # Patched sources
@@ -65,14 +66,19 @@ eco1-synth: eco1-sources
 # copy, and the splice stage copies those routes back, so that no other wire
 # moves. The flow's final report and GDS steps then complete the database.
 define eco1_step
-	EQ_ECO_SOURCE=$(ECO_RESULTS) $(ECO1_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=7_$(1)
+	EQ_ECO_SOURCE=$(ECO_RESULTS) $(ECO1_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=7_$(1)$(2)
 endef
 
 flow-eco1: eco1-start-check
 	rm -rf $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/eq_slice/$(ECO1_VARIANT))
 	mkdir -p $(ECO1_RESULTS)
 	$(call eco1_step,eco1)
-	$(call eco1_step,eco1_route)
+	rm -f $(ECO1_OBJECTS)/7_eco1_released.txt $(ECO1_OBJECTS)/7_eco1_routed.odb
+	for round in 1 2 3 4 5 6; do \
+	  $(call eco1_step,eco1_route,_$$round) || exit 1; \
+	  test ! -f $(ECO1_OBJECTS)/7_eco1_routed.odb || break; \
+	done; \
+	test -f $(ECO1_OBJECTS)/7_eco1_routed.odb || { echo "flow-eco1: corner conflicts remain after six rounds"; exit 1; }
 	$(call eco1_step,eco1_splice)
 	$(ECO1_ORFS) do-6_report do-gds
 	for suffix in odb gds spef v; do \
@@ -100,9 +106,9 @@ eco1-checks:
 	EQ_DB=$(ECO1_FINAL) EQ_MODE=shift openroad -exit -no_init scripts/report_exceptions.tcl
 	$(MAKE) scan-shift CHECKS_DB=$(ECO1_FINAL) SCAN_DIR=$(ECO1_CHECKS)/scan
 	$(MAKE) xcheck XCHECK_ROOT=$(ECO1_SRC) XCHECK_DIR=$(ECO1_CHECKS)/xcheck
-	$(MAKE) feed-points-check FLOW_FINAL=$(ECO1_FINAL)
+	$(MAKE) feed-points-check FLOW_FINAL=$(ECO1_FINAL) FEED_CHECK_DIR=$(ECO1_CHECKS)
 	$(PYTHON_EXE) scripts/changed_layers.py --start $(ECO_RESULTS)/6_final.gds --final $(ECO1_RESULTS)/6_final.gds \
-	  --top eq_slice --keep V7,M8,V8,M9 --out $(ECO1_CHECKS)/changed_layers.txt
+	  --top eq_slice --keep V5,M6,V6,M7,V7,M8,V8,M9 --out $(ECO1_CHECKS)/changed_layers.txt
 
 # ---------------------------------------------------------------------------
 # Views of release 2.1
@@ -126,9 +132,16 @@ eco1-signoff:
 	$(SIGNOFF) run $(ECO1_CONFIG) -j 6 --out $(BUILD)/signoff/eq_slice_eco1
 	$(SIGNOFF) run $(ECO1_CONFIG) -j 6 --release --out $(BUILD)/signoff/eco1_release
 
-# Every step of ECO 1 after release 2.0's database and views exist
-eco1: eco1-synth
+# Every step of ECO 1 once release 2.0's final database exists and the
+# patched RTL is synthesized
+eco1:
 	$(MAKE) flow-eco1
 	$(MAKE) eco1-checks
+	$(MAKE) eco1-cases-check
+	$(MAKE) -j 4 eco1-mutants
 	$(MAKE) eco1-views
 	$(MAKE) eco1-signoff
+
+# Spare cell list of the integration notes, after the ECO
+eco1-spare-table:
+	EQ_DB=$(ECO1_FINAL) EQ_OUT=doc/integration_spares.rst openroad -exit -no_init scripts/spare_table.tcl

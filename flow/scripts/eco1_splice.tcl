@@ -7,7 +7,8 @@ set source_dir  $::env(EQ_ECO_SOURCE)
 set results_dir $::env(RESULTS_DIR)
 set objects     $::env(OBJECTS_DIR)
 
-foreach path [list $results_dir/7_eco1_patched.odb $objects/7_eco1_routed.odb $objects/7_eco1_touched.txt \
+foreach path [list $results_dir/7_eco1_patched.odb $objects/7_eco1_routed.odb \
+                   $objects/7_eco1_touched.txt $objects/7_eco1_rerouted.txt \
                    $source_dir/6_final.sdc $source_dir/6_final.spef] {
   if {![file readable $path]} {
     utl::error FLW 1131 "eco1_splice: cannot read $path"
@@ -31,9 +32,13 @@ set scratch_db [odb::dbDatabase_create]
 odb::read_db $scratch_db $objects/7_eco1_routed.odb
 set scratch_block [[$scratch_db getChip] getBlock]
 
-set input [open $objects/7_eco1_touched.txt]
-set touched [split [string trim [read $input]] \n]
-close $input
+# The touched nets, whose 2.0 wires the patch removed, and the nets that
+# the routing stage routed, which add the released neighbours
+foreach {list file} {touched 7_eco1_touched.txt rerouted 7_eco1_rerouted.txt} {
+  set input [open $objects/$file]
+  set $list [split [string trim [read $input]] \n]
+  close $input
+}
 
 # ===========================================================================
 # Wire copy
@@ -45,10 +50,7 @@ proc copy_wire {source_net net} {
   global block tech
 
   set source_wire [$source_net getWire]
-  if {[$net getWire] ne "NULL"} {
-    utl::error FLW 1132 "eco1_splice: [$net getName] already has a wire"
-  }
-  set wire    [odb::dbWire_create $net]
+  set wire [odb::dbWire_create $net]
   set decoder [odb::dbWireDecoder]
   set encoder [odb::dbWireEncoder]
   $decoder begin $source_wire
@@ -116,9 +118,15 @@ proc copy_wire {source_net net} {
   $encoder end
 }
 
-foreach name $touched {
+foreach name $rerouted {
   set net        [$block findNet $name]
   set source_net [$scratch_block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$name in $touched} {
+      utl::error FLW 1132 "eco1_splice: touched net $name still has a wire"
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
   if {$net eq "NULL" || $source_net eq "NULL" || [$source_net getWire] eq "NULL"} {
     utl::error FLW 1134 "eco1_splice: $name is missing or has no route"
   }
@@ -129,7 +137,7 @@ foreach name $touched {
     utl::error FLW 1135 "eco1_splice: the copy of $name differs in size from its route"
   }
 }
-utl::info FLW 1136 "eco1_splice: routes of [llength $touched] nets copied"
+utl::info FLW 1136 "eco1_splice: routes of [llength $rerouted] nets copied, [llength $touched] touched by the patch"
 
 # ===========================================================================
 # Result and timing
