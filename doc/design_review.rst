@@ -23,10 +23,11 @@ on it, and this added the cases R5-1 to R5-3. The plan of release 2.0 (the
 1.0 GHz grade, specification sections 2 to 4 and 7) was reviewed in the
 same way before its RTL changed, which added the cases R6-1 to R6-6, and
 its outline and spare cells (specification section 6) before the flow ran
-on them, which added R7-1 to R7-8. The last column names the testbench case
-or run, model check or flow run that covers the fault. Cases and runs are
-named as in their ``+test`` argument, where one run can hold several cases
-(``abort-runctl``, for example).
+on them, which added R7-1 to R7-8. The metal-only ECO 1 of release 2.1 was
+reviewed in the same way (section 3). The last column names the testbench
+case or run, model check or flow run that covers the fault. Cases and runs
+are named as in their ``+test`` argument, where one run can hold several
+cases (``abort-runctl``, for example).
 
 2 Findings
 ==========
@@ -452,7 +453,139 @@ table.
        released layout.
      - None needed.
 
-3 Cases that held
+3 ECO 1 of release 2.1
+======================
+
+ECO 1 was reviewed before its patch was cut, by one reviewer who had the
+requirements, the plan and the interface specification of release 2.0, which
+gave DR-11 to DR-14. A second reading, by one reviewer with the same documents
+and the rows DR-1 to DR-14 but without the RTL or the patch, gave DR-15 to
+DR-17. The cases named in the last column are runs of the patched testbench
+unless stated otherwise. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-11
+     - The abort was first planned as a bit of CTRL. Blocks stream in 50G
+       mode with run = 1, and software that relies on the rule of release
+       2.0 that unused CTRL bits are ignored writes CTRL = 0x3C7A1E09 with
+       the current mode and profile, which gets OKAY. With the abort at bit
+       3 the open block is aborted and its decisions never leave. The locked
+       bench writes such values in its background traffic, so it would fail
+       on the ECO.
+     - high
+     - CTRL is unchanged. ABORT is a write-only register at 0x020, which
+       release 2.0 leaves unmapped.
+     - ``ctrl_unused`` (CTRL written with every unused bit set during
+       traffic aborts nothing); the locked 2.0 bench run unchanged on the
+       patched RTL as an extra bench of the ``eq_slice_eco1`` sign-off level.
+   * - DR-12
+     - Block A is open and stalled with run = 1. A single write that clears
+       run and aborts takes effect in the cycle of a start beat, which still
+       sees run = 1, so A is aborted and block B opens. From the next cycle
+       run is 0, but B is open and busy stays 1.
+     - medium
+     - The stop takes two writes, CTRL with run = 0 and the current mode and
+       profile, then ABORT. No block can open after the second, which also
+       aborts a block that opened during the first (interface 6.1).
+     - ``abort_stop`` (the stop sequence with a start beat in the cycle of
+       the run write, then busy falling, a mode change and checked
+       decisions).
+   * - DR-13
+     - The abort path was called free of timing exceptions, but its strobe is
+       decoded from the held address and data of the AHB crossing, which are
+       launched on ``hclk``. About 40 new framing endpoints then fall under
+       the existing crossing constraint of those registers, and the endpoint
+       count of the exception report no longer matches the specification.
+     - low
+     - These paths use the existing crossing constraint, and its endpoints
+       are recounted. The strobe is taken from an accepted write that is not
+       refused, not from the accept pulse alone, so a refused access aborts
+       nothing.
+     - ``scripts/report_exceptions.tcl`` on the ECO database;
+       ``abort_refused`` (ABORT refused while the core is in reset aborts
+       nothing, and a non-word access gets ERROR).
+   * - DR-14
+     - The plan asked sign-off for a count of changed masks, but the figures
+       of its frozen check are cells added, removed, resized and moved and
+       nets rerouted, so a goal on masks would fail as a missing figure.
+     - low
+     - The layers that must not change are listed in the [frozen] table, and
+       a script of the project counts the metal and via layers that changed.
+     - Equivalence and [frozen] of the ``eq_slice_eco1`` level, with its
+       goals; ``scripts/changed_layers.py`` on the 2.0 and ECO layouts.
+   * - DR-15
+     - The plan gated three points with the strobe: the next-beat term, the
+       open flag and the enable of the abort count. Built as written, three
+       rows of the outcome table fail. An ordinary beat in the cycle of the
+       abort is neither taken nor counted as dropped, because the drop term
+       of 2.0 still sees the open flag. With the last beat, a valid bit
+       taken from the beat and the flag still carries step 63, so the
+       aborted block gives decisions as well. A start with run = 1 opens
+       block B, whose flag is cleared in the same cycle, so B never closes,
+       gives nothing and is never counted in ABORTED. An abort count enable
+       without the open flag counts an abort with no block open.
+     - medium
+     - One substitution. Every block rule reads ``block_live =
+       block_open & ~abort`` in place of the open flag, and the enable of
+       ABORTED takes ``(start | abort) & block_open``. The four rows then
+       follow from the rules of 2.0 in their order. The patched RTL is built
+       so.
+     - ``abort_table`` (the rows of the table in both modes, with the abort
+       swept across the start, the middle and the last beat of a block and
+       a stopped block, then counters, tags and decisions checked);
+       ``abortwrites`` (sustained run with random ABORT writes checked
+       against the patched model).
+   * - DR-16
+     - Release 2.0 answers ERROR at 0x020 on the fabric side and starts no
+       transfer, so the core's decode was never asked about that word. Its
+       write enables compare the whole word address, but its read mux
+       decodes only address bits 4:2 outside LEVELS, so once the core
+       accepts 0x020 a read of ABORT returns CTRL (0x1 with run at 1 in 50G
+       mode). Neither the 2.0 bench, its mutants nor equivalence against the
+       patched RTL can see such an alias.
+     - medium
+     - The patch gives 0x020 its own term in the core's decode, which never
+       refuses it, and returns 0 for it in the read mux. The write enables
+       need no change.
+     - ``ctrl_unused`` and ``abort_table`` (ABORT read as 0 with run at 1,
+       where the alias would return CTRL).
+   * - DR-17
+     - The plan argued that the locked bench passes on the ECO because it
+       never writes 0x020. A read of 0x020 also changes, from ERROR in
+       release 2.0 to OKAY with 0, and a write of random data now aborts
+       the open block whenever bit 0 is 1. A bench or driver of release 2.0
+       that checks the unmapped addresses fails there, as the locked bench's
+       own ``regs`` case does, which reads and writes 0x020 and expects
+       ERROR.
+     - low
+     - No change of the design. The condition is that a bench or driver of
+       release 2.0 never accesses 0x020, by read or by write, and interface
+       7.4 lists the change in both directions. The locked bench runs with
+       the ``regs`` case of the patched model, whose unmapped accesses leave
+       out 0x020 and which checks ABORT in its place.
+     - The locked 2.0 bench run unchanged on the patched RTL as an extra
+       bench of the ``eq_slice_eco1`` sign-off level; ``regs``.
+
+For ECO 1 the following also held: the stop sequence with beats resuming
+between the two writes, with a start in the cycle of the ABORT while run is
+0, and with a fabric reset during either write; busy after an abort, which
+falls through the drain count as after a start with run at 0, and an ABORT
+during a tap load, which finds no block open; a core reset or a fabric reset
+alone during an ABORT; the access rules, since size, alignment and core
+reset errors are decided on the fabric side; the tag, which the strobe never
+touches; the survivor banks, whose next writer comes later after an abort;
+the crossing timing of the held words; about 25 to 30 spare gates against the
+62 spare groups; and the one-cycle paths from the strobe at 1.0 ns.
+
+4 Cases that held
 =================
 
 The trellis, level indexing and traceback numbering, the metric spread bound

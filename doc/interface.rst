@@ -14,7 +14,8 @@ The eq_slice block takes a stream of sample beats on the 1.0 GHz core clock
 of two bits. Configuration and status are reached through a 32-bit AHB-Lite
 slave on the 250 MHz fabric clock ``hclk``. The two clocks are asynchronous.
 Everything stated here is visible at the ports and is what the testbench
-checks.
+checks. This issue describes release 2.1, which adds the write-only register
+ABORT to release 2.0 (section 7.4).
 
 2 Ports
 =======
@@ -94,8 +95,46 @@ mode. The rules below are applied to every beat, in order.
 The tag of a block is bits 7:0 of OPENED before the block opens, so the first
 block after a core reset has tag 0. An aborted block leaves its tag unused.
 
-A block that stays open because its beats stop can be ended by a beat with
-``smp_start`` while CTRL.run is 0, which aborts it and opens nothing.
+A block that stays open because its beats stop holds STATUS.busy at 1. It is
+ended by a beat with ``smp_start``, which aborts it and opens nothing while
+CTRL.run is 0, or by a write to ABORT (section 3.3).
+
+3.3 Abort
+---------
+
+A write to ABORT that gets OKAY with bit 0 at 1 aborts the block that is open
+in the core cycle in which the write takes effect. The block is counted in
+ABORTED, gives no decisions and leaves its tag unused, as a block ended by a
+start. The abort opens no block. With no block open, or with bit 0 at 0, the
+write has no effect. An access to ABORT that is refused with ERROR aborts
+nothing. ABORT was added in release 2.1.
+
+The cycle of a beat is the core cycle in which the rules of section 3.2 are
+applied to it. The abort is applied ahead of the beat of its own cycle, so
+those rules see no open block for that beat. The outcome for each beat is
+given in the following table, where the first three rows have a block open.
+
+==============================  ==================================================
+Beat in the cycle of the abort  Outcome
+==============================  ==================================================
+none                            The open block is aborted.
+beat without ``smp_start``      The open block is aborted. The beat, the last
+                                beat of the block (63 or 127) included, is dropped
+                                and counted in DROPPED[15:0].
+beat with ``smp_start``         The open block is aborted and counted once in
+                                ABORTED. The beat opens a new block if CTRL.run is
+                                1 and the tap load has finished, and is otherwise
+                                dropped and counted in DROPPED[31:16].
+any beat, no block open         The abort has no effect, and the beat follows
+                                section 3.2.
+==============================  ==================================================
+
+The write crosses to the core domain (section 7.1), so the core cycle in
+which it takes effect is not known to software. Beats before that cycle
+follow section 3.2 alone. Beats without ``smp_start`` that arrive after the
+abort are dropped and counted in DROPPED[15:0], up to the next start. A
+block that has closed after its last beat, and whose decisions are still
+inside the slice, is not touched by an abort, and its decisions leave.
 
 4 Decision output
 =================
@@ -208,6 +247,40 @@ a block is open, and while any block's data or decisions are inside the slice.
 It falls 4 cycles after the last decision beat has left, measured at the
 ``dec_valid`` port.
 
+A block whose beats have stopped stays open, so STATUS.busy stays 1 and the
+mode and profile cannot be changed. Software stops such a slice with two
+writes, in this order:
+
+1. CTRL with run = 0 and the current mode and profile;
+2. ABORT with bit 0 at 1.
+
+Software checks that each write gets OKAY, because a refused write changes
+nothing. A start beat in the core cycle in which the first write takes effect
+still sees run at 1 and can open a block. The second write aborts that block,
+or the block left open, and no block can open after it. STATUS.busy then
+falls once the aborted block's beats have drained, as after a start beat with
+run at 0. If either write meets a fabric reset (section 8.3), software
+repeats both, which is safe because no block opens while run is 0.
+
+STATUS.busy is read from a busy flag in the core domain. With run at 0, that
+flag falls 2 core cycles after the cycle in which the ABORT write takes
+effect, when the block's last beat came at least 18 core cycles before that
+cycle and no decisions of an earlier block are leaving. STATUS.busy follows
+through a two-flop synchronizer on ``hclk``, whose output is 0 from the
+second rising edge of ``hclk`` after the fall, or from the third when the
+first edge comes too close to the fall to capture it. A STATUS read whose
+address phase is sampled after that edge reads busy at 0. The flag falls one
+core cycle after the acknowledge of the ABORT write rises, and both cross
+through synchronizers of the same depth, so a STATUS read issued after the
+write's OKAY already reads busy at 0 in this case.
+
+When beats of the aborted block are still in the data path, the flag falls
+at most 20 core cycles after the cycle of the block's last beat. That beat is
+at the latest in the cycle before the abort, so the flag falls at most 19
+core cycles after the cycle in which the ABORT write takes effect. Decisions
+of a block that closed earlier still hold busy until 4 cycles after their
+last beat has left, as above, and the flag falls at the later of the two.
+
 6.2 Tap load
 ------------
 
@@ -245,10 +318,11 @@ in each of the following cases:
 * a write to PAYLOAD with a field outside 8 to 16.
 
 A write to CTRL while busy with the current mode and profile updates run and
-gets OKAY. Registers can be read at any time that the core is out of reset.
-STATUS can be read and written at any time. Accesses are executed one at a
-time, in order, so two accesses to one address take effect in the order
-issued.
+gets OKAY. ABORT has no busy rule and can be written while STATUS.busy is 1.
+Registers can be read at any time that the core is out of reset, and ABORT
+reads as 0. STATUS can be read and written at any time. Accesses are
+executed one at a time, in order, so two accesses to one address take effect
+in the order issued.
 
 Accesses other than to STATUS take several ``hclk`` cycles of wait states,
 because each one crosses to the core domain and back.
@@ -269,6 +343,7 @@ Address        Name         Type  Contents
 0x010          OPENED       RO    [15:0] blocks opened
 0x014          ABORTED      RO    [15:0] blocks aborted
 0x018          DROPPED      RO    [15:0] beats dropped, [31:16] starts dropped
+0x020          ABORT        WO    [0] abort the open block, release 2.1
 0x100-0x11C    LEVELS       RW    four 8-bit levels a word, reset 0
 0x400-0x7FC    FE_COEF      RW    front-end coefficient memory
 0x800-0x8FC    FFE_TAPS     RW    FFE tap memory
@@ -278,7 +353,7 @@ Unused bits read as 0 and are ignored on a write. Every other address,
 0x01C and 0x120 to 0x13C among them, is unmapped.
 
 The counters are 16 bits wide and wrap. They count in the cycle of the beat
-that they count.
+or the abort that they count.
 
 7.3 Fields
 ----------
@@ -300,6 +375,10 @@ The bit reads 1 after power-up, since both domains start in reset.
 values are derived in the eq_slice specification, section 3 (Payload
 window), from FFE_TAPS = 7.
 
+**ABORT.** Added in release 2.1. Writing 1 to bit 0 aborts the open block as
+described in section 3.3, and writing 0 has no effect. The register holds no
+state and reads as 0.
+
 **LEVELS.** The word at 0x100 + 4i holds, for mode i / 4, levels 4 (i mod 4)
 to 4 (i mod 4) + 3, level 4 (i mod 4) + b in bits 8b+7 to 8b. Levels are 8-bit
 two's complement.
@@ -317,6 +396,26 @@ bits.
 bits 9:0 and tap 2w+1 in bits 19:10. Bit 20 is unused, but is stored and read
 back. Reads return bits 31:21 as 0. A memory word that has never been written
 reads as an unknown value.
+
+7.4 Changes in release 2.1
+--------------------------
+
+Release 2.1 maps ABORT at 0x020, which release 2.0 left unmapped. The
+responses at that address are compared in the following table.
+
+==============  ======================  ==========================================
+Access          Release 2.0             Release 2.1
+==============  ======================  ==========================================
+read            ERROR                   OKAY with 0
+write           ERROR, no effect        OKAY, and bit 0 at 1 aborts the open block
+==============  ======================  ==========================================
+
+Both releases answer ERROR at 0x020 to a non-word access and while the core
+domain is in reset, as section 7.1 states for every address. Software or a
+testbench written for release 2.0 that accesses 0x020, to check an unmapped
+address for example, sees the new responses. Every other address answers as
+in release 2.0. CTRL is unchanged, so writes to its unused bits still have no
+effect.
 
 8 Resets
 ========
@@ -337,8 +436,10 @@ On the AHB side, every access other than to STATUS gets ERROR until the
 fabric side has seen the reset and the core has seen that acknowledged
 (section 8.2). An access that is in progress when the core is reset ends with
 either OKAY or ERROR and never hangs. After ERROR a register write has no
-effect, since the register is cleared. A memory write that ends in ERROR may
-or may not have been done, so software repeats it.
+effect, since the register is cleared. A write to ABORT that ends in ERROR
+has no visible effect either, since the reset also clears the open block and
+the counters. A memory write that ends in ERROR may or may not have been
+done, so software repeats it.
 
 8.2 Core reset to the fabric side
 ---------------------------------

@@ -14,7 +14,10 @@ synth = "build/flow/results/asap7/eq_slice/eco1_synth/1_2_yosys.v"
 odb   = "build/flow/results/asap7/eq_slice/$variant/6_final.odb"
 gds   = "build/flow/results/asap7/eq_slice/$variant/6_final.gds"
 
-# The 2.0 testbench as locked, with its own runs, on the patched RTL
+# The 2.0 testbench as locked, with its own runs, on the patched RTL. Its
+# register case reads and writes 0x020 and expects ERROR, which ABORT
+# answers with OKAY, so the runs take that case as the patched model
+# generates it (tests/cases/eco1/regs), through the bench's case names.
 [[extra_bench]]
 top       = "eq_slice_tb"
 files     = ["tb/eq_slice_tb.sv"]
@@ -24,14 +27,14 @@ plusargs  = [
   "+test=sustained10g +hclk_offset_ns=2.371",
   "+test=gaps-abort-runctl +hclk_offset_ns=1.618",
   "+test=modechange-payload10g-test_mode +hclk_offset_ns=3.113",
-  "+test=regs-coef-ahb_rules-busy_drain +hclk_offset_ns=2.9",
+  "+test=eco1/regs-coef-ahb_rules-busy_drain +hclk_offset_ns=2.9",
   "+test=corereset-core_reset",
   "+test=core_reset +hclk_offset_ns=2.777 +core_step_ns=1.13",
   "+test=fabric_reset-reset_handshake +watchdog_us=2000",
   "+test=fabric_reset +traffic=sustained10g +hclk_offset_ns=1.291 +seed=7",
   "+test=stress50-stress10 +hclk_offset_ns=0.77 +seed=3",
   "+test=workload-sustained10g-stress50-stress10 +period_ns=1.25 +hclk_offset_ns=2.371 +seed=5",
-  "+test=gaps-abort-runctl-modechange-payload10g-regs-coef-corereset-core_reset-test_mode +period_ns=1.25 +hclk_offset_ns=0.437 +watchdog_us=3000",
+  "+test=gaps-abort-runctl-modechange-payload10g-eco1/regs-coef-corereset-core_reset-test_mode +period_ns=1.25 +hclk_offset_ns=0.437 +watchdog_us=3000",
 ]
 
 # ECO 1 is metal-only on the 2.0 database as run R22 built it

@@ -62,17 +62,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=sustained10g +hclk_offset_ns=2.371",
-      "+test=gaps-abort-runctl +hclk_offset_ns=1.618",
+      "+test=sustained10g-abortwrites +hclk_offset_ns=2.371",
+      "+test=gaps-abort-runctl-abort_table-abort_stop +hclk_offset_ns=1.618",
       "+test=modechange-payload10g-test_mode +hclk_offset_ns=3.113",
-      "+test=regs-coef-ahb_rules-busy_drain +hclk_offset_ns=2.9",
-      "+test=corereset-core_reset",
+      "+test=regs-coef-ahb_rules-busy_drain-ctrl_unused-abort_refused +hclk_offset_ns=2.9",
+      "+test=corereset-core_reset-abort_resets",
       "+test=core_reset +hclk_offset_ns=2.777 +core_step_ns=1.13",
       "+test=fabric_reset-reset_handshake +watchdog_us=2000",
       "+test=fabric_reset +traffic=sustained10g +hclk_offset_ns=1.291 +seed=7",
-      "+test=stress50-stress10 +hclk_offset_ns=0.77 +seed=3",
-      "+test=workload-sustained10g-stress50-stress10 +period_ns=1.25 +hclk_offset_ns=2.371 +seed=5",
-      "+test=gaps-abort-runctl-modechange-payload10g-regs-coef-corereset-core_reset-test_mode +period_ns=1.25 +hclk_offset_ns=0.437 +watchdog_us=3000"
+      "+test=stress50-stress10-abortwrites +hclk_offset_ns=0.77 +seed=3",
+      "+test=workload-sustained10g-stress50-stress10-abortwrites-abort_stop +period_ns=1.25 +hclk_offset_ns=2.371 +seed=5",
+      "+test=gaps-abort-runctl-modechange-payload10g-regs-coef-corereset-core_reset-test_mode-abort_table-abort_stop-ctrl_unused-abort_refused-abort_resets +period_ns=1.25 +hclk_offset_ns=0.437 +watchdog_us=3000"
     ]
   },
   "spec": "doc/specification.rst",
