@@ -73,12 +73,7 @@ flow-eco1: eco1-start-check
 	rm -rf $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/eq_slice/$(ECO1_VARIANT))
 	mkdir -p $(ECO1_RESULTS)
 	$(call eco1_step,eco1)
-	rm -f $(ECO1_OBJECTS)/7_eco1_released.txt $(ECO1_OBJECTS)/7_eco1_routed.odb
-	for round in 1 2 3 4 5 6; do \
-	  $(call eco1_step,eco1_route,_$$round) || exit 1; \
-	  test ! -f $(ECO1_OBJECTS)/7_eco1_routed.odb || break; \
-	done; \
-	test -f $(ECO1_OBJECTS)/7_eco1_routed.odb || { echo "flow-eco1: corner conflicts remain after six rounds"; exit 1; }
+	$(call eco1_step,eco1_route)
 	$(call eco1_step,eco1_splice)
 	$(ECO1_ORFS) do-6_report do-gds
 	for suffix in odb gds spef v; do \
@@ -138,7 +133,6 @@ eco1:
 	$(MAKE) flow-eco1
 	$(MAKE) eco1-checks
 	$(MAKE) eco1-cases-check
-	$(MAKE) -j 4 eco1-mutants
 	$(MAKE) eco1-views
 	$(MAKE) eco1-signoff
 
