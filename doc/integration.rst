@@ -12,10 +12,13 @@ eq_slice integration notes
 The eq_slice block is a flat ASAP7 hard macro. Signals are routed on M1 to
 M7, and M8 and M9 carry only power. The signal pins lie on M4 on the east
 and west edges and on M5 on the north and south edges, and the supply pins
-are straps on M9. The outline and the figures in this document are those of
-release 2.0, the 1.0 GHz grade, from run R22, the ``make signoff`` of its
-release inputs (commit 5b9a463), whose final database is identical to that
-of the working build R19.
+are straps on M9. This document describes release 2.1, which is ECO 1
+(section 11) on the layout of release 2.0, the 1.0 GHz grade. Release 2.0
+was built by run R22, the ``make signoff`` of its release inputs (commit
+5b9a463), whose final database is identical to that of the working build
+R19, and ECO 1 starts from that database. The figures of release 2.0 in this
+document come from run R22 and those of ECO 1 from run R25, unless a
+section names another run.
 
 =================  ==========================================================
 Item               Value
@@ -25,7 +28,7 @@ Core               142.02 x 99.90 um, 1.08 um margin on every side
 Keep-out           15 x 15 um at the northeast corner of the die
 Memories           fakeram7_128x64, 3 x fakeram7_64x21
 Cells              59,502 placed, tap, filler and decap cells excluded,
-                   503 spare cells among them
+                   503 spare cells among them, 29 of them used by ECO 1
 Supplies           VDD and VSS, straps on M9
 Clocks             clk 1.0 GHz, hclk 250 MHz, asynchronous
 =================  ==========================================================
@@ -216,9 +219,10 @@ scan_en = 1, test_mode = 1 in shift       the shift SDC view assumes them
 The block's own exceptions are all inside it: a delay bound of one period and
 a hold false path on each direction of the configuration handshake, and the
 delay bound on ``rst_n``. The exceptions table in the eq_slice specification,
-section 7.1, gives each with its endpoints and reason. A flat timing run of
-the chip reads them from the SDC views and needs none of its own for the
-block. No exception touches a path of the state metric loop.
+section 7.1, gives each with its endpoints and reason, and its section 10.7
+the endpoints after ECO 1. A flat timing run of the chip reads them from the
+SDC views and needs none of its own for the block. No exception touches a
+path of the state metric loop.
 
 9 Views
 =======
@@ -227,7 +231,9 @@ The hand-off views are built by ``make views`` from the final database of the
 ECO stage, as shown in the following table, and ``make views-check`` reads
 each of them back with the tool that consumes it. The abstract and the four
 timing models are also kept in ``views/``, and sign-off's rebuilt check
-compares each run's views with them.
+compares each run's views with them. The views of release 2.1 are built in
+the same way from the database of ECO 1 by ``make eco1-views``, and their
+abstract and timing models are kept in ``views/eco1/``.
 
 =====================  ======================================================
 View                   Contents
@@ -264,11 +270,13 @@ and it holds the same cell, ``eq_slice``. The chip reads both for a corner,
 the late model with ``read_liberty -max`` and the early one with
 ``read_liberty -min``, so that its hold checks at ``dec_*`` rest on the
 block's early arrival. Read alone, the late model makes that arrival up to
-16 ps late at SS. ``make views-check`` holds the early and the late
-clock-to-output and the setup and hold of every ``smp_*``, ``phase`` and
-``dec_*`` port of both models to flat timing within 2 ps, and they agree
-within 0.6 ps on the database of run R19. The output transition tables of
-the early models are the late ones.
+16 ps late at SS. ``make views-check`` holds both models to flat timing
+within 2 ps. It compares the setup and hold of ``smp_*`` and ``phase`` and
+the early and late clock-to-output of ``dec_*`` and of the ``ahb_*``
+outputs (``hclk``) with flat timing in func, and the early and late
+clock-to-output of ``scan_out`` with flat timing in shift. On the database
+of run R19, ``smp_*``, ``phase`` and ``dec_*`` agreed within 0.6 ps. The
+output transition tables of the early models are the late ones.
 
 The memories have typical views only. Every figure of a path that starts or
 ends at a memory pin is therefore an estimate, and the block derates those
@@ -284,17 +292,48 @@ The layout carries 503 spare cells for metal-only ECOs in 62 groups
 on a grid over the core, each group with a NAND2, a NOR2, an inverter, two
 buffers, an AOI21, an OAI21, a scan flop on ``clk`` and a tie cell, and the
 7 groups over the AHB slave also a scan flop on ``hclk``. Every data
-input is tied low and every gate output is open. The gates and tie cells
-are dont_touch. The flops are in the scan chains of their clock and on the
-clock trees, so an ECO that takes one only rewires its D input and its
+input of a free spare is tied low and its output is open. The gates and tie
+cells are dont_touch. The flops are in the scan chains of their clock and on
+the clock trees, so an ECO that takes one only rewires its D input and its
 output. A cell is named ``spare_cNN_rNN_KIND`` by its group's column and row
 from the southwest. ``flow/scripts/spares.tcl`` finds the nearest free spare
-of a kind to a point and releases it. The spares of the final database are
-listed in the following table, written by ``make spare-table``.
+of a kind to a point and releases it. ECO 1 uses 29 of the spare gates
+(section 11). The spares are listed in the following table, written from
+the database of ECO 1 by ``make eco1-spare-table``, which gives the free
+spares of each group after ECO 1.
 
 .. include:: integration_spares.rst
 
-11 Not checked
+11 ECO 1
+========
+
+Release 2.1 is release 2.0 with ECO 1, a metal-only change that adds the
+write-only register ABORT at 0x020. A write of 1 to its bit 0 aborts the
+open block, so that software can stop a slice whose block stays open
+because its beats have stopped. The register is described in the eq_slice
+interface, sections 3.3, 7.2 and 7.3, and the stop sequence, a write of CTRL
+with run at 0 followed by a write to ABORT, in section 6.1. Release 2.0
+answered ERROR at 0x020, where release 2.1 answers OKAY (interface, section
+7.4), so a driver or test program of release 2.0 that accesses that address
+sees the new responses. Every other register and every port behaves as in
+release 2.0.
+
+ECO 1 uses 29 spare gates from 7 groups in the south middle of the core and
+rewires 62 nets. It adds, removes, moves or resizes no cell. The LEF, the
+pins, the outline, the supplies and the clocks are those of release 2.0,
+and the clock trees and scan chains are unchanged. Only metal and via masks
+change. The masks that ECO 1 changes are the following: M1 to M5 and V1 to V4 (run R25). Every other
+mask, the base layers among them, is that of release 2.0.
+
+The chip must time the block with the models of release 2.1 in place of
+those of release 2.0, because the ECO adds two gates to the fabric decode of
+``ahb_haddr[5]``. The block's worst setup and hold slack are those of
+release 2.0, +37.7 and +12.7 ps. The crossing exceptions of the fabric words
+reach 41 more endpoints, all inside the block (eq_slice specification,
+section 10.7). The spare table of section 10 gives the free spares of each
+group after ECO 1.
+
+12 Not checked
 ==============
 
 The following items were not checked for this release.
@@ -311,8 +350,8 @@ Antenna rules                               the kit has none
 Capture as a timing mode                    only func and shift are modes of
                                             the specification
 Dynamic drop and electromigration           not targets of the specification
-Early arcs of ahb_* and scan_out            written, but views-check compares
-                                            smp_*, phase and dec_* only
+ahb_* input setup and hold in the models    views-check compares the ahb_*
+                                            outputs only
 Scan port budgets against the chip          the specification sets none, so
                                             30% of the period is assumed
 ==========================================  ==================================

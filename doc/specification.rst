@@ -27,11 +27,12 @@ The block is hardened flat in the ASAP7 kit with about 50,000 placed cells
 and four SRAM macros. Release 2.0 is the 1.0 GHz speed grade of the block,
 and it meets every target of the 800 MHz grade of releases 1.0 and 1.1 as
 well, because every budget is absolute and hold does not depend on the
-period. The ports, framing, arithmetic and
-registers are specified in the eq_slice interface document, which is the
-reference for verification. This document gives the plan behind it: the
-units, their sizes and latencies, the clocks and resets, the floorplan and
-the budgets.
+period. Release 2.1 adds a software abort of the open block to release 2.0
+as a metal-only ECO on its layout (section 10). The ports, framing,
+arithmetic and registers are specified in the eq_slice interface document,
+which is the reference for verification. This document gives the plan
+behind it: the units, their sizes and latencies, the clocks and resets, the
+floorplan and the budgets.
 
 The two modes differ as shown in the following table.
 
@@ -663,6 +664,14 @@ excepted endpoints with those two. The flow's own mode leaves scan_en free,
 and its two false paths cover the scan enables of the clk and of the hclk
 flops, which are exactly what their reasons need.
 
+The counts of the table were taken on the database of release 1.0 (run
+R11). The final database of release 2.0 (run R22) has 7,303 timed endpoints
+in each mode. Its exceptions cover 914 endpoints summed in func, 458 of them
+distinct, and 1,473 summed in shift, 731 of them distinct, which sign-off
+adds up to 2,387 of 14,606. Each exception on the fabric words covers 415
+endpoints in both modes in release 2.0, as in the table, and 456 in release
+2.1, whose abort strobe reaches 41 more framing registers (section 10.7).
+
 8 Size
 ======
 
@@ -689,8 +698,9 @@ test, and comes with a run record. One such change was made for release
 RTL in an outline derived at 54%. Release 2.0 changes the core registers,
 the branch metric unit and the FFE for the 1.0 GHz grade (section 2.3), and
 its outline is derived from that netlist with its spare cells. The goal on
-the die area was replaced with each outline. The figures of each release
-are shown in the following table.
+the die area was replaced with each outline. Release 2.1 keeps the RTL of
+release 2.0 and applies its change as a patch to a copy (section 10.1). The
+figures of each release are shown in the following table.
 
 ==============  ========================  ========================  ========================
 Item            Release 1.0               Release 1.1               Release 2.0
@@ -808,3 +818,258 @@ The reset handshake was corrected for design review F-1 and R3-1, and the
 same proof now passes on every release from 1.0 on. It fails, as it must,
 on a mutant that returns the engine to idle instead of to the read state.
 
+10 ECO 1 (release 2.1)
+======================
+
+Release 2.1 lets software end a block that stays open because its beats
+have stopped. In release 2.0 only a start beat or a core reset ends such a
+block, so STATUS.busy stays at 1 and the slice cannot be reconfigured.
+Release 2.1 maps a write-only register, ABORT, at 0x020, which release 2.0
+leaves unmapped. A write that gets OKAY with bit 0 at 1 aborts the block
+that is open in the core cycle in which the write takes effect, ahead of the
+beat of that cycle. The register, the outcome for each beat and the stop
+sequence are given in the eq_slice interface, sections 3.3, 6.1 and 7.4.
+CTRL is not changed, because software of release 2.0 may write any value to
+its unused bits while blocks stream (design review DR-11).
+
+10.1 Change
+-----------
+
+The RTL of release 2.0 stays as it is, so that make rebuilds its final
+database, and the change is a patch (``eco/eco1/rtl.patch``) that make
+applies to a copy of the sources, as it does for the model and the
+testbench. The change in each module is shown in the following table. No
+register is added, so the strobe acts in the cycle of the accept.
+
+=========  ===================================================================
+Module     Change
+=========  ===================================================================
+ahb_slave  0x020 is mapped (``hit_abort``), so the fabric side starts a
+           transfer for it
+core_regs  the decode ``hit_abort = xfer_addr == 0x008`` is never refused and
+           reads as 0, and the strobe is
+           ``abort = write_ok & hit_abort & xfer_wdata[0]``
+framing    every block rule reads ``block_live = block_open & ~abort`` in
+           place of the open flag, and ABORTED counts
+           ``(start_beat | abort) & block_open``
+eq_slice   ``abort`` runs from core_regs to framing
+=========  ===================================================================
+
+With that substitution the rules of release 2.0, applied in their order,
+give every row of the interface's outcome table (design review DR-15). The
+output ``block_open`` to the busy logic still reads the register. The locked
+testbench of release 2.0 also runs on the patched RTL. Its register case
+comes from the patched model, which checks ABORT in place of an unmapped
+0x020 (design review DR-17).
+
+10.2 Metal-only change
+----------------------
+
+Release 2.0 is the layout that the chip team holds, so ECO 1 is made on its
+routed database with the spare cells of section 6.5, and only metal and via
+masks change. The change fits this form because it adds no register. The
+decode and the strobe are built from nets that release 2.0 already has: the
+held address and write data of the crossing, the accept term of the access
+engine and the block rules of framing. No flop, clock tree branch or scan
+chain is touched, and no cell is added, removed, moved or resized.
+
+10.3 Gates
+----------
+
+``flow/scripts/eco1.tcl`` reads the final database of release 2.0, finds
+the nets by their register and port names and the 2.0 gates by their
+inputs, and builds each function in the free spare that can serve and lies
+nearest to the mean position of the cells that it joins. Each function can
+be built from the spare kinds shown in the following table. The inputs that a
+kind leaves unused stay on its group's tie cell.
+
+========  ============================================================
+Function  Spare kinds
+========  ============================================================
+NAND2     nand2, aoi21 with B on the tie, or oai21 with A2 on the tie
+NOR2      nor2, or aoi21 with A1 and A2 joined
+INV       inv, or nand2 or nor2 with both inputs joined
+OAI21     oai21
+========  ============================================================
+
+The 29 gates are shown in the following table, by the name of the net that
+each drives (``eco1_`` followed by the name). In the table, ``haddr`` is
+``ahb_haddr`` after its input buffer. An input written with ``|`` is the
+output of an OR gate of release 2.0, and one written with ``~`` is a
+complement that release 2.0 already has, the QN of a register or the output
+of an OR gate.
+
+================  =====  ===================================  ====================================
+Net               Gate   Inputs                               Drives
+================  =====  ===================================  ====================================
+upper_low         NOR2   xfer_addr[10] | [9] | [8] (OR3),     part_a_n
+                         xfer_addr[4] | [3] (OR2)
+low_11_7          NOR2   xfer_addr[11], xfer_addr[7]          part_a_n
+low_6_2           NOR2   xfer_addr[6], xfer_addr[2]           part_b_n
+part_a_n          NAND2  upper_low, low_11_7                  hit_abort
+part_b_n          NAND2  low_6_2, xfer_addr[5]                hit_abort
+hit_abort         NOR2   part_a_n, part_b_n                   abort_take_n
+accept            INV    ~accept (OR4)                        abort_take_n
+abort_take_n      NAND2  accept, hit_abort                    abort_take, response_n0
+abort_take        INV    abort_take_n                         read_take_n, abort_n
+read_take_n       NAND2  abort_take, ~engine data state       response_n1 to response_n3
+response_n0       NAND2  D logic of xfer_error, abort_take_n  response0
+response0         INV    response_n0                          D of xfer_error
+response_n1       NAND2  D logic of xfer_rdata[0],            response1
+                         read_take_n
+response1         INV    response_n1                          D of xfer_rdata[0]
+response_n2       NAND2  D logic of xfer_rdata[1],            response2
+                         read_take_n
+response2         INV    response_n2                          D of xfer_rdata[1]
+response_n3       NAND2  D logic of xfer_rdata[2],            response3
+                         read_take_n
+response3         INV    response_n3                          D of xfer_rdata[2]
+write_one         NOR2   ~xfer_write, ~xfer_wdata[0]          abort_n
+abort_n           NAND2  abort_take, write_one                live_n, start_or_abort
+live_n            NAND2  block_open, abort_n                  the 3 block-rule loads of ~block_open
+live              INV    live_n                               the D logic load of block_open
+start_or_abort    NAND2  ~start_beat, abort_n                 start_or_abort_n
+start_or_abort_n  INV    start_or_abort                       the start term of the 3 gates that
+                                                              feed only ABORTED
+fabric_low_a      NOR2   haddr[11] | [10] | [7] | [6] (OR4),  fabric_other
+                         haddr[4] | [3] (OR2)
+fabric_low_b      NOR2   haddr[8], haddr[9]                   fabric_other
+fabric_other      NAND2  fabric_low_a, fabric_low_b           fabric_bit5_n
+fabric_bit5_n     OAI21  A1 fabric_other, A2 haddr[2],        fabric_bit5
+                         B haddr[5]
+fabric_bit5       INV    fabric_bit5_n                        the decode loads of haddr[5]
+================  =====  ===================================  ====================================
+
+The first six gates decode 0x008 from the held word address. An accepted
+ABORT access is never refused and reads as 0, so the response gates clear
+the error bit and the three read bits that CTRL's value would set. Release
+2.0's read mux decodes only address bits 4:2 outside LEVELS, and without
+these gates 0x020 would read as CTRL (design review DR-16). The 2.0
+netlist's accept term leaves out the engine's data state, which the read
+mux gives priority, so the read bits are cleared only outside that state,
+through ``read_take_n``. The error bit takes ``abort_take_n`` alone.
+
+The strobe is taken as its complement ``abort_n`` from an accepted write
+with bit 0 of the data at 1. ``live_n`` and ``live`` are the two polarities
+of ``block_live``. The gates on the open flag that feed only the ABORTED
+counter keep the flag and take ``start_or_abort_n`` in place of the start,
+which gives the counter's new enable.
+
+On the fabric side the address decode reads bit 5 as 0 for 0x020, so that
+the slave takes the access as one to CTRL's address and starts the
+handshake. The held address register keeps its own load of ``haddr[5]``,
+so the core receives the real address.
+
+The spares come from 7 groups in the south middle of the core:
+spare_c01_r00, spare_c02_r00, spare_c03_r00, spare_c03_r01, spare_c04_r00,
+spare_c04_r01 and spare_c05_r01. The patch changes the pins of 62 nets,
+which are the 29 new nets, 26 nets of release 2.0 that gave up or took a
+pin, and the tie nets of the 7 groups. Only these nets lose their wires.
+
+Sign-off of the level eq_slice_eco1 proves the ECO netlist equivalent to the
+patched RTL, resynthesized by the flow's own synthesis (``make eco1-synth``),
+and passes 6 of 6 items.
+
+10.4 Routing
+------------
+
+The 62 nets are routed in a scratch session of their own
+(``flow/scripts/eco1_route.tcl``), read from a DEF of the patched database.
+A route in the same session as the patch rerouted every net of the block
+(run R23), because the detailed router routes every net that has guides.
+In the scratch session every other signal net is held as a special net,
+with each box of its wire and of its vias as a special box, so that the
+router keeps its spacing to them and moves none. The 62 nets are short and
+lie in the south middle, so they are routed on M2 to M4.
+
+The technology LEF gives convex corners a spacing of 20 nm on M2 and M3 and
+40 nm on M4 (LEF58_CORNERSPACING). The router keeps it between regular
+wires but not to special wires, and the scratch route leaves about 30 pairs
+of a routed and a held wire closer than the rule, which sign-off's routing
+and DRC checks report (run R24). Two further forms were tried on the
+development build and neither is in the flow. A 20 nm spacing rule on the
+62 nets left as many pairs (30), since the router does not apply it to
+special wires either. Releasing each held net of a pair and routing it again
+with the 62 in a new session kept the rule between them, but each released
+net met new held neighbours, and the released set grew from 40 to 80 in two
+rounds. The pairs therefore remain, and they stand in the pending list of
+eq_slice_eco1, so that level is not signed off.
+
+The routes are then copied into the patched database by
+``flow/scripts/eco1_splice.tcl``, which decodes each wire and encodes it
+again and checks each copy against its route by size. Every other wire of
+release 2.0 stays as it is.
+
+10.5 Frozen layout and targets
+------------------------------
+
+ECO 1 is signed off as its own level, eq_slice_eco1, with the limits of
+eq_slice. Its start is the final database of release 2.0 as run R22 built
+it, which ``make eco1-start-check`` checks by its md5 sum. The [frozen]
+table of the level is shown in the following table.
+
+======  ========================================================================
+Key     Value
+======  ========================================================================
+start   final database of release 2.0, md5 b1e27c86671e58f74e4fcd3ed2f1258a
+keep    ports, pins, pin_order, outline, placement, base_layers, clock_tree
+layers  V5, M6, V6, M7, V7, M8, V8, M9, which must not change
+======  ========================================================================
+
+The ECO's own targets are goals on the figures of the frozen check, as shown
+in the following table.
+
+==============  ========
+Figure          Goal
+==============  ========
+cells_added     0
+cells_removed   0
+cells_moved     0
+cells_resized   0
+nets_rerouted   at most 62
+==============  ========
+
+10.6 Changed masks
+------------------
+
+``scripts/changed_layers.py`` compares the GDS of release 2.0 with that of
+ECO 1 by a flat XOR on every layer. It counts the metal and via masks that
+changed, and it fails if one of the layers of the [frozen] table or a base
+layer changed. The base layers are every layer other than M1 to M9 and V1
+to V8, and the pin and label layers are only reported. ``make eco1-checks``
+runs it. ECO 1 changes 5 metal and 4 via masks, M1 to M5 and V1 to V4
+(run R25). M5 and V4 change only where wires of the touched nets are
+removed, since the ECO routes on M2 to M4.
+
+10.7 Timing
+-----------
+
+The strobe is built from the held request registers of the crossing and the
+accept pulse. Its paths from the held registers fall under the existing
+delay bound of one core period on the fabric words and its hold false path
+(section 7.1), and its paths from the accept pulse are one-cycle paths in
+``clk`` (design review DR-13). These exceptions cover 41 more endpoints,
+the framing registers that the strobe reaches, in both modes. The sign-off
+slack, the loop report and the exception counts
+(``scripts/report_exceptions.tcl``) of both databases are shown in the
+following table.
+
+=====================================  =======================  =======================
+Figure                                 Release 2.0              Release 2.1
+=====================================  =======================  =======================
+Worst setup slack                      +37.7 ps                 +37.7 ps
+Worst hold slack                       +12.7 ps                 +12.7 ps
+State metric loop slack                +156.6 ps                +156.6 ps
+State metric loop cells                19                       19
+State metric loop Vt mix               14 LVT, 5 RVT, 0 SLVT    14 LVT, 5 RVT, 0 SLVT
+Fabric words, each exception and mode  415                      456
+Path exceptions in func, summed        914                      996
+Path exceptions in shift, summed       1,473                    1,555
+=====================================  =======================  =======================
+
+The worst setup path through a net of the ECO has +197.8 ps of slack, from
+the held address to ``xfer_rdata[1]`` under the crossing bound. The worst
+one timed in ``clk`` alone has +212.8 ps, from ``u_sync_req`` to
+``cnt_aborted[14]``. The worst hold path through a net of the ECO has
++66.3 ps, into ``xfer_error``. ``make eco1-checks`` runs the loop report on
+both databases and fails if the two differ.

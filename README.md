@@ -6,7 +6,9 @@ recovered phase, a folded 7-tap FFE and an 8-state MLSE detector with
 per-block traceback. It takes two 8-bit samples per cycle of a 1.0 GHz
 clock, returns two decided symbols per cycle at 50G and one at 10G, and is
 configured over a 32-bit AHB-Lite slave on a 250 MHz fabric clock. It is
-hardened flat in the ASAP7 kit with four SRAM macros.
+hardened flat in the ASAP7 kit with four SRAM macros. Release 2.1 adds a
+software abort of the open block (the ABORT register at 0x020) to the 2.0
+layout as a metal-only ECO.
 
 ![eq_slice after routing, run R19, cells coloured by unit](doc/img/eq_slice_units.png)
 
@@ -17,6 +19,67 @@ the front end (under the coefficient memory in the northwest corner) and
 the FFE (south west, above the tap memory) to the branch metric unit in the
 middle and the state metric cluster in the east, beside the two survivor
 memories below the keep-out in the northeast corner.
+
+## Release 2.1
+
+Release 2.1 is ECO 1 on the layout of release 2.0. It adds ABORT, a
+write-only register at 0x020 that ends the block that is open when the write
+takes effect, so that software can stop a slice whose beats have stopped
+(eq_slice interface, sections 3.3 and 6.1). The RTL of 2.0 stays as it is,
+so `make` rebuilds the 2.0 database byte for byte, and the change is a
+patch in `eco/eco1/` that make applies to copies of the RTL, the model and
+the testbench under `build/`. The ECO script (`flow/scripts/eco1.tcl`)
+takes 29 spare gates into the 2.0 database, moves no cell, and routes the
+62 nets whose pins changed in a scratch session on M2 to M4, in which every
+other net is held (specification section 10). The ECO is signed off as its
+own level, eq_slice_eco1, with the limits of eq_slice, a [frozen] table
+whose start is the 2.0 database, and its own targets. Its build inputs are
+commit fc90f4d.
+
+The ECO level is not signed off. Its layout keeps about 30 pairs of convex
+corners closer than the 20 nm corner spacing of M2 and M3, each between an
+ECO net and a held 2.0 wire, because the router keeps that rule only between
+regular wires. They stand in `signoff/pending` (records R24 and R25), so
+the full sign-off of eq_slice_eco1 ends OPEN and its `--release` run fails.
+Every other check of the level passes on the development build (run R25).
+
+The figures of release 2.0 and of ECO 1 are listed in the following table.
+
+| Figure | Release 2.0, R22 at 5b9a463 | Release 2.1, R25 (development build) |
+|---|---|---|
+| Function | | ABORT at 0x020, read as 0, writable while busy |
+| Cells added, removed, moved, resized | | 0, 0, 0, 0 ([frozen] check) |
+| Spare gates used | | 29 of 434 gates, in 7 groups |
+| Nets rerouted | | 62: 29 new, 26 of 2.0, 7 tie nets |
+| Masks changed | | M1 to M5 and V1 to V4; V5 to M9 and every base layer unchanged |
+| Equivalence | RTL against netlist | the ECO netlist against the patched RTL resynthesized |
+| Setup slack, func SS | +37.7 ps | +37.7 ps, the same path; +197.8 ps worst through an ECO net |
+| Hold slack, FF | +12.7 ps | +12.7 ps; +66.3 ps worst through an ECO net |
+| State metric loop | +156.6 ps, 14 LVT, 5 RVT | the same report, compared by `make eco1-checks` |
+| Power at the workload | 24.37 mW | 24.37 mW |
+| Crossing bound of the fabric words | 415 endpoints | 456 endpoints, 41 framing registers more |
+| Coverage, lines / branches | 99.36 / 99.26% | 99.4 / 99.3% on the patched RTL |
+| LEF | | identical to 2.0's |
+| Timing models | | within 0.3 ps of 2.0's at the AHB ports |
+| Corner spacing, M2 and M3 | none | about 30 pairs, pending |
+
+## Open in 2.1
+
+- The corner spacing pairs above. Two fixes were run and neither is in the
+  flow: a 20 nm spacing rule on the ECO's nets, which the router does not
+  apply to held wires either, and releasing each held net of a pair into a
+  further routing session, which met new neighbours in each round (record
+  R24).
+- The two control mutants of the core registers and the AHB slave that
+  survive on the patched RTL are the two that the proofs of `make formal`
+  settle on the 2.0 RTL. The proofs were not run on the patched units.
+- The own mutants of the new logic (`make eco1-mutants`): 18 of 20 are
+  caught. A fabric decode of ABORT that reads only address bits 5 to 2
+  answers the other holes with ERROR after a transfer instead of at once,
+  and the strobe without its refusal term is the same logic, since ABORT is
+  never refused.
+- The locked 2.0 testbench runs on the patched RTL with the patched model's
+  register case, since 2.0's expects ERROR at 0x020.
 
 ## Release 2.0
 
@@ -105,9 +168,9 @@ branch metric shifter (record R19).
   power and the IR drop are estimates.
 - ASAP7 has no LVS deck, so sign-off traces the metal to the cell pins, and
   `eq_slice.pg.v` is not read by an LVS tool.
-- The early models move only the clock-to-output tables, and views-check
-  compares the `smp_*`, `phase` and `dec_*` ports. The early arcs of
-  `ahb_*` and `scan_out` are written but not compared.
+- The early models move only the clock-to-output tables. In 2.0,
+  views-check compared the `smp_*`, `phase` and `dec_*` ports. Since 2.1 it
+  also compares the early and late arcs of `ahb_*` and `scan_out`.
 - A mutant that takes the registered selects from the register a cycle
   early is the release 1.1 design, which the ports cannot tell apart
   because the settings change only while the slice is stopped. It passed all
@@ -147,8 +210,8 @@ project's sign-off, which judges every check of its configuration),
 OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD,
 Yosys with read_slang, SymbiYosys with ABC's PDR engine (`make formal`),
 Verilator 5, Icarus Verilog (`make xcheck`), KLayout (with its Python
-module inside OpenROAD's Python, for the README picture) and Python 3.11
-with its standard library.
+module inside OpenROAD's Python, for the README picture and the count of
+changed masks) and Python 3.11 with its standard library, and `patch`.
 
 ## Use
 
@@ -161,7 +224,10 @@ committed ones, runs the model's own checks, runs `signoff` on the RTL
 (lock, design, bench, coverage, mutants), runs the own build of the bench
 with the checks that look inside the design, runs the flow through global
 placement, holds the placed design to the floorplan and scan targets, and
-runs the early sign-off check on the placed database.
+runs the early sign-off check on the placed database. For ECO 1 it
+patches the copies of the sources, compares the ECO's generated cases with
+the committed ones and runs `signoff` on the ECO level (lock, design,
+bench).
 
 Other targets:
 
@@ -177,7 +243,11 @@ Other targets:
 | `make views-keep`, `pin-table` | copies the abstract and the timing models into `views/`, and writes the pin table of the integration notes from the kept abstract |
 | `make spare-table` | writes the list of spare cells of the integration notes from the final database |
 | `make feed-points`, `feed-points-check` | writes the supply feed points of the ir check from the final layout, or compares them with the committed table |
-| `make signoff` | the whole run from a clean checkout: the bench and the proofs beside the flow to GDS, the ECO stage, the own checks, the views and their read-back, and `signoff` on every check, then again with `--release`; about two hours, outside CI |
+| `make signoff` | the whole run from a clean checkout: the bench, the proofs and the ECO's resynthesis beside the flow to GDS, the ECO stage, then release 2.0's own checks, views and `signoff` (full and `--release`) beside ECO 1's layout, checks, views and `signoff` on eq_slice_eco1; about three hours, outside CI |
+| `make eco1-sources`, `eco1-synth` | the patched copies of `rtl/`, `model/`, `tb/` under `build/eco1/src`, and their synthesis by the flow |
+| `make flow-eco1` | ECO 1 on the 2.0 database: the md5 check of the start, the patch, the scratch route and the splice, into the flow variant `eco1` |
+| `make eco1-checks`, `eco1-views`, `eco1-views-keep`, `eco1-spare-table` | the own checks, the views and their read-back, the kept views in `views/eco1` and the spare table, on the ECO database |
+| `make eco1-bench`, `eco1-locked-bench`, `eco1-mutants`, `eco1-cases-check` | the patched bench, the locked 2.0 bench on the patched RTL, 20 mutants of the new logic, and the ECO's generated cases against `tests/cases/eco1` |
 | `make formal` | the proofs of the surviving control mutants, 53 and 68 minutes beside the flow in run R22 |
 | `make doc-image` | draws the README picture from the final database, cells coloured by unit |
 
@@ -201,11 +271,12 @@ unchanged, whatever the files' dates, so a fresh checkout beside an old
 | `sim/` | behavioural models of the SRAM macros and the clock gate cell |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model, the case generator and the payload check |
-| `tests/cases/` | test cases generated by the model |
+| `tests/cases/` | test cases generated by the model, those of ECO 1 in `tests/cases/eco1` |
 | `constraints/` | timing constraints of both modes |
 | `flow/` | flow settings and Tcl hooks |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes and design review |
-| `views/` | the abstract and the late and early timing models at SS and FF of the release, written by `make views` |
+| `views/` | the abstract and the late and early timing models at SS and FF of release 2.0, written by `make views`, and of release 2.1 in `views/eco1` |
+| `eco/` | ECO 1's patches of the RTL, model and testbench, its design file and make targets |
 | `runs/` | table and records of the flow runs |
