@@ -49,13 +49,15 @@ eco1-start-check:
 	fi
 
 # The patched RTL through the flow's own synthesis, as equivalence's
-# reference for the ECO netlist. The package comes first, as for 2.0.
-ECO1_RTL = $(abspath $(ECO1_SRC))/rtl/eq_pkg.sv \
-           $(filter-out %/eq_pkg.sv,$(sort $(wildcard $(abspath $(ECO1_SRC))/rtl/*.sv)))
-
+# reference for the ECO netlist. The package comes first, as for 2.0. The
+# file list is taken when the recipe runs, since the copies do not exist
+# when make reads this file, and with absolute paths, since the flow runs in
+# its own folder.
 eco1-synth: eco1-sources
 	rm -rf $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/eq_slice/$(ECO1_SYNTH_VARIANT))
-	$(ORFS) FLOW_VARIANT=$(ECO1_SYNTH_VARIANT) VERILOG_FILES="$(ECO1_RTL)" synth
+	rtl=$$(cd $(ECO1_SRC)/rtl && pwd); \
+	$(ORFS) FLOW_VARIANT=$(ECO1_SYNTH_VARIANT) \
+	  VERILOG_FILES="$$rtl/eq_pkg.sv $$(ls $$rtl/*.sv | grep -v '/eq_pkg.sv$$' | sort | tr '\n' ' ')" synth
 
 # ---------------------------------------------------------------------------
 # ECO layout

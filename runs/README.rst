@@ -39,4 +39,7 @@ R19  3f5f549  7         sign-off       +37.7   0       +12.7    0         0    7
 R20  31cb329  7         stopped        --      --      --       0         0    --        --
 R21  a66144c  7         make signoff   +37.7   0       +12.7    0         0    7,365     59,502
 R22  5b9a463  7         make signoff   +37.7   0       +12.7    0         0    7,365     59,502
+R23  21f7acd  7         ECO, stopped   --      --      --       --        --   --        59,502
+R24  fc3b92e  7         ECO 1, checks  +37.7   0       +12.7    0         29   7,365     59,502
+R25  fc90f4d  7         ECO 1, checks  +37.7   0       +12.7    0         30   7,365     59,502
 ===  =======  ========  =============  ======  ======  =======  ========  ===  ========  ======
