@@ -19,6 +19,12 @@ ECO1_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('$(ECO1_D
 # Wall-clock limit of one run. The bench's own watchdog ends a hang first.
 ECO1_RUN_LIMIT := 900
 
+# The bench's initial process becomes one C++ function of about 60 MB, which
+# takes about an hour to compile at Verilator's default -Os. Without
+# optimization the build takes about four minutes and the runs about six
+# times as long.
+ECO1_CXX_OPT := OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
+
 .PHONY: eco1-bench eco1-locked-bench eco1-mutants eco1-cases eco1-cases-check
 
 $(ECO1_SRC)/%:
@@ -53,7 +59,7 @@ endef
 $(ECO1_BENCH)/patched/Veq_slice_tb: $(ECO1_RTL) $(ECO1_SIM) $(ECO1_TB)
 	mkdir -p $(dir $@)
 	verilator --binary --timing -Wno-fatal -j 4 --top-module eq_slice_tb \
-	  -DBENCH_INTERNAL_CHECKS --Mdir $(dir $@) -o Veq_slice_tb \
+	  -DBENCH_INTERNAL_CHECKS --Mdir $(dir $@) -o Veq_slice_tb -MAKEFLAGS "$(ECO1_CXX_OPT)" \
 	  $(ECO1_RTL) $(ECO1_SIM) $(ECO1_TB) > $(dir $@)build.log 2>&1 \
 	  || { tail -n 30 $(dir $@)build.log; exit 1; }
 
@@ -70,7 +76,7 @@ eco1-bench: $(ECO1_BENCH)/patched/Veq_slice_tb
 $(ECO1_BENCH)/locked/Veq_slice_tb: $(ECO1_RTL) $(ECO1_SIM) tb/eq_slice_tb.sv
 	mkdir -p $(dir $@)
 	verilator --binary --timing -Wno-fatal -j 4 --top-module eq_slice_tb \
-	  -DBENCH_INTERNAL_CHECKS --Mdir $(dir $@) -o Veq_slice_tb \
+	  -DBENCH_INTERNAL_CHECKS --Mdir $(dir $@) -o Veq_slice_tb -MAKEFLAGS "$(ECO1_CXX_OPT)" \
 	  $(ECO1_RTL) $(ECO1_SIM) tb/eq_slice_tb.sv > $(dir $@)build.log 2>&1 \
 	  || { tail -n 30 $(dir $@)build.log; exit 1; }
 
@@ -106,11 +112,9 @@ eco1-cases-check: $(ECO1_SRC)/model/gen_cases.py
 
 # Each mutant edits one line of a patched copy. The diff line count makes an
 # edit that no longer matches fail instead of testing the unchanged RTL.
-# Mutant builds are compiled without optimization, because the bench takes
-# about 20 minutes at -Os and a mutant is judged by pass or fail alone. They
-# leave out the checks that look inside the design.
-ECO1_MUTANTS     := $(ECO1_BENCH)/mutants
-ECO1_MUTANT_MAKE := OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
+# Mutant builds leave out the checks that look inside the design, so only
+# the ports catch a mutant.
+ECO1_MUTANTS := $(ECO1_BENCH)/mutants
 
 # Strobe decode, fabric side: another address, a short decode, the map
 ECO1_EDIT_fabric_address   = "s/hit_abort   = ahb_haddr\[11:2\] == 10'h008;/hit_abort   = ahb_haddr[11:2] == 10'h009;/"
@@ -165,7 +169,7 @@ eco1-mutant-$(1): $(ECO1_RTL) $(ECO1_SIM) $(ECO1_TB)
 	test $$$$(diff $(ECO1_SRC)/rtl/$(2).sv $(ECO1_MUTANTS)/$(1)/rtl/$(2).sv | grep -c '^[<>]') -eq $(3) \
 	  || { echo "eco1: FAIL: the edit of mutant $(1) does not match the RTL"; exit 1; }
 	verilator --binary --timing -Wno-fatal -j 4 --top-module eq_slice_tb \
-	  --Mdir $(ECO1_MUTANTS)/$(1)/obj -o Veq_slice_tb -MAKEFLAGS "$(ECO1_MUTANT_MAKE)" \
+	  --Mdir $(ECO1_MUTANTS)/$(1)/obj -o Veq_slice_tb -MAKEFLAGS "$(ECO1_CXX_OPT)" \
 	  $(addprefix $(ECO1_MUTANTS)/$(1)/rtl/,$(notdir $(ECO1_RTL))) $(ECO1_SIM) $(ECO1_TB) \
 	  > $(ECO1_MUTANTS)/$(1)/build.log 2>&1 || { tail -n 30 $(ECO1_MUTANTS)/$(1)/build.log; exit 1; }
 	@verdict=survived; number=0; \

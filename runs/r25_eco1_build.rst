@@ -75,5 +75,9 @@ The 20 own mutants of the new logic (``make eco1-mutants``) were run on the
 patched bench, and 18 were caught. A fabric decode that reads only address
 bits 5 to 2 survived, because the other holes that it maps still get ERROR,
 from the core after a transfer instead of at once. The strobe without its
-refusal term survived as well, and by the RTL it is the same logic, since
-the core never refuses ABORT.
+refusal term survived as well. By the RTL it is the same logic, since the
+core never refuses ABORT, and a Yosys equivalence run of the core registers
+against it found no difference. Coverage with both benches (the locked
+bench on the patched model's register case) was 99.37% of lines (631 of
+635) and 99.27% of branches (272 of 274), and the mutant check caught 30 of
+30 general and 18 of 20 control mutants.

@@ -74,10 +74,13 @@ The figures of release 2.0 and of ECO 1 are listed in the following table.
   survive on the patched RTL are the two that the proofs of `make formal`
   settle on the 2.0 RTL. The proofs were not run on the patched units.
 - The own mutants of the new logic (`make eco1-mutants`): 18 of 20 are
-  caught. A fabric decode of ABORT that reads only address bits 5 to 2
-  answers the other holes with ERROR after a transfer instead of at once,
-  and the strobe without its refusal term is the same logic, since ABORT is
-  never refused.
+  caught. The strobe without its refusal term is the same logic, since the
+  core never refuses ABORT, and a Yosys equivalence run of the core
+  registers against it found no difference. A fabric decode of ABORT that
+  reads only address bits 5 to 2 survives: the other holes that it maps
+  still get ERROR, from the core after a transfer instead of at once, and
+  the interface does not fix the number of wait states of an ERROR, so no
+  test can tell it from the design.
 - The locked 2.0 testbench runs on the patched RTL with the patched model's
   register case, since 2.0's expects ERROR at 0x020.
 
