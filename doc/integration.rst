@@ -319,11 +319,14 @@ sees the new responses. Every other register and every port behaves as in
 release 2.0.
 
 ECO 1 uses 29 spare gates from 7 groups in the south middle of the core and
-rewires 62 nets. It adds, removes, moves or resizes no cell. The LEF, the
+rewires 62 nets. Its layout is not signed off, because about 30 pairs of
+convex corners on M2 and M3 lie closer than the 20 nm corner spacing, each
+between an ECO net and a wire of release 2.0 (eq_slice specification,
+section 10.4). It adds, removes, moves or resizes no cell. The LEF, the
 pins, the outline, the supplies and the clocks are those of release 2.0,
 and the clock trees and scan chains are unchanged. Only metal and via masks
-change. The masks that ECO 1 changes are the following: M1 to M5 and V1 to V4 (run R25). Every other
-mask, the base layers among them, is that of release 2.0.
+change. ECO 1 changes the masks of M1 to M5 and V1 to V4 (run R25), and
+every other mask, the base layers among them, is that of release 2.0.
 
 The chip must time the block with the models of release 2.1 in place of
 those of release 2.0, because the ECO adds two gates to the fabric decode of

@@ -34,7 +34,8 @@ takes 29 spare gates into the 2.0 database, moves no cell, and routes the
 other net is held (specification section 10). The ECO is signed off as its
 own level, eq_slice_eco1, with the limits of eq_slice, a [frozen] table
 whose start is the 2.0 database, and its own targets. Its build inputs are
-commit fc90f4d.
+commit 113a642, in which only the file list of the resynthesis differs from
+commit fc90f4d (record R26).
 
 The ECO level is not signed off. Its layout keeps about 30 pairs of convex
 corners closer than the 20 nm corner spacing of M2 and M3, each between an
