@@ -122,8 +122,8 @@ feed-points-check:
 	EQ_DB=$(FLOW_FINAL) EQ_OUT=$(FEED_CHECK_DIR)/feed.toml openroad -exit -no_init scripts/feed_points.tcl
 	diff $(FEED_POINTS) $(FEED_CHECK_DIR)/feed.toml
 
-# The proofs take about an hour each on one thread (53 and 68 minutes in
-# run R22) and the bench's build about ten minutes, so they run beside the
+# The proofs take up to an hour each on one thread (28 and 59 minutes in
+# run R27) and the bench's build about ten minutes, so they run beside the
 # flow, whose thread count is pinned. The patched RTL of ECO 1 is
 # synthesized beside them too. Once release 2.0's database is final, its
 # checks and sign-off run beside the ECO, its checks and its sign-off.

@@ -982,23 +982,39 @@ with each box of its wire and of its vias as a special box, so that the
 router keeps its spacing to them and moves none. The 62 nets are short and
 lie in the south middle, so they are routed on M2 to M4.
 
-The technology LEF gives convex corners a spacing of 20 nm on M2 and M3 and
-40 nm on M4 (LEF58_CORNERSPACING). The router keeps it between regular
-wires but not to special wires, and the scratch route leaves about 30 pairs
-of a routed and a held wire closer than the rule, which sign-off's routing
-and DRC checks report (run R24). Two further forms were tried on the
-development build and neither is in the flow. A 20 nm spacing rule on the
-62 nets left as many pairs (30), since the router does not apply it to
-special wires either. Releasing each held net of a pair and routing it again
-with the 62 in a new session kept the rule between them, but each released
-net met new held neighbours, and the released set grew from 40 to 80 in two
-rounds. The pairs therefore remain, and they stand in the pending list of
-eq_slice_eco1, so that level is not signed off.
-
 The routes are then copied into the patched database by
 ``flow/scripts/eco1_splice.tcl``, which decodes each wire and encodes it
 again and checks each copy against its route by size. Every other wire of
 release 2.0 stays as it is.
+
+The technology LEF gives convex corners a spacing of 20 nm on M2 and M3
+(LEF58_CORNERSPACING). The router keeps it between regular wires but not to
+special wires, nor with a spacing rule of 20 nm on the 62 nets, so the
+scratch route leaves line ends of the 62 nets next to held line ends on the
+next track (run R24). Each such pair has a gap of 18 nm across the tracks
+and of 8 nm, in three pairs 2 nm, along them. In run R28 there were 32
+pairs, 12 on M2 and 20 on M3. The routed shape of most of them is a patch
+that the router added to a line end, and that of the others a via
+enclosure.
+
+Once the routes are back in the patched database every net is regular, and
+the detailed router's checker (``check_drc``) reports the pairs.
+``flow/scripts/eco1_corners.tcl`` runs it on the box of the 62 routed wires,
+with 1 um around it, and extends the routed shape of each pair along its
+track to 1 nm past the held corner, as a patch of the same width. The two
+shapes then run side by side at the track spacing of 18 nm and no longer
+meet corner to corner. Patches shortened to a gap of 9 nm along the track,
+20.1 nm corner to corner, still failed the checker in run R28. No held wire
+is changed. Markers of other kinds at the 62 nets are listed and left to
+sign-off's routing check. In run R28 there were two, an end-of-line keep-out
+and a minimum width on M3 between two rerouted address nets, which sign-off
+does not report.
+
+``flow/scripts/eco1_corners_check.tcl`` then runs the checker again in a
+session of its own, because the checker keeps the design that it read
+first. It fails on any corner pair at the 62 nets, and on any marker at
+them that the first run did not report. On the layout without the patches
+it failed with 29 pairs (record R28).
 
 10.5 Frozen layout and targets
 ------------------------------

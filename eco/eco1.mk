@@ -66,7 +66,9 @@ eco1-synth: eco1-sources
 # The patch stage takes spare gates into the 2.0 database and unroutes the
 # nets whose pins changed. The routing stage routes them alone in a scratch
 # copy, and the splice stage copies those routes back, so that no other wire
-# moves. The flow's final report and GDS steps then complete the database.
+# moves. The corner stage then extends the line ends of those routes that
+# meet a held line end corner to corner. The flow's final report and GDS
+# steps complete the database.
 define eco1_step
 	EQ_ECO_SOURCE=$(ECO_RESULTS) $(ECO1_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=7_$(1)$(2)
 endef
@@ -77,6 +79,8 @@ flow-eco1: eco1-start-check
 	$(call eco1_step,eco1)
 	$(call eco1_step,eco1_route)
 	$(call eco1_step,eco1_splice)
+	$(call eco1_step,eco1_corners)
+	$(call eco1_step,eco1_corners_check)
 	$(ECO1_ORFS) do-6_report do-gds
 	for suffix in odb gds spef v; do \
 	  test -s $(ECO1_RESULTS)/6_final.$$suffix || { echo "flow-eco1: no 6_final.$$suffix in $(ECO1_RESULTS)"; exit 1; }; \

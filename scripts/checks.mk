@@ -6,6 +6,7 @@ SHELL         := /bin/bash
 CHECKS_DIR    ?= build/checks
 CHECKS_PYTHON ?= $(or $(PYTHON),python3)
 CHECKS_LIMIT  ?= 300
+CHECKS_BUILD  ?= 1200
 
 .PHONY: scan-shift scan-trace scan-sim xcheck
 
@@ -26,13 +27,15 @@ scan-trace:
 	  openroad -exit -no_init -threads 4 scripts/scan_shift.tcl
 
 # The netlist's own models stand in for the macros. Verilator's build log
-# is long, so only its tail is shown on a failure.
+# is long, so only its tail is shown on a failure. The build of the netlist
+# took over 300 s on a loaded machine (run R27), so it has a limit of its
+# own.
 define scan_simulate
 	test -s $(SCAN_DIR)/eq_slice.v || { echo "scan_shift: FAIL: no netlist in $(SCAN_DIR)"; exit 1; }
 	$(CHECKS_PYTHON) scripts/scan_models.py --netlist $(SCAN_DIR)/eq_slice.v \
 	  --out $(SCAN_DIR)/cells.sv --skip $(SCAN_RAMS) --liberty '$(SCAN_LIBS)'
 	rm -rf $(SCAN_DIR)/obj
-	timeout $(CHECKS_LIMIT) verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	timeout $(CHECKS_BUILD) verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ns/1ps --top-module scan_shift_tb --Mdir $(SCAN_DIR)/obj -o Vscan_shift_tb \
 	  $(SCAN_DIR)/cells.sv $(addprefix sim/,$(addsuffix .sv,$(SCAN_RAMS))) \
 	  $(SCAN_DIR)/eq_slice.v scripts/scan_shift_tb.sv > $(SCAN_DIR)/verilator.log 2>&1 \

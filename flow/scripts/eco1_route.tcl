@@ -100,10 +100,10 @@ utl::info FLW 1123 [format "eco1_route: %d nets held as %d special boxes, %d net
 # nets are removed, and V5 to M9 keep the masks of 2.0.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M4
 
-# The router keeps the convex corner spacing of M2 to M4 (LEF58_CORNERSPACING,
-# 20 nm on M2 and M3) between regular wires only, not to the special boxes of
-# the held nets, nor with a spacing rule of 20 nm on the touched nets (record
-# R24). Sign-off's routing and drc checks show the pairs that remain.
+# The router keeps the convex corner spacing of M2 and M3 (LEF58_CORNERSPACING,
+# 20 nm) between regular wires only, not to the special boxes of the held
+# nets, nor with a spacing rule of 20 nm on the touched nets (record R24).
+# eco1_corners.tcl clears the pairs that it leaves.
 set_thread_count 4
 set drc_report $::env(REPORTS_DIR)/7_eco1_drc.rpt
 global_route -verbose

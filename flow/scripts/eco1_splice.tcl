@@ -143,7 +143,7 @@ utl::info FLW 1136 "eco1_splice: routes of [llength $rerouted] nets copied, [lle
 # Result and timing
 # ===========================================================================
 
-write_db $results_dir/6_1_fill.odb
+write_db $objects/7_eco1_spliced.odb
 file copy -force $source_dir/6_final.sdc $results_dir/6_1_fill.sdc
 file copy -force $source_dir/6_final.sdc $results_dir/6_final.sdc
 
@@ -173,6 +173,6 @@ report_checks -path_delay max -through [get_nets eco1_abort_n] -corner slow -fie
 
 utl::info FLW 1138 [format "eco1_splice: %.1f min" [expr {([clock seconds] - $start_time) / 60.0}]]
 if {$failed} {
-  file rename -force $results_dir/6_1_fill.odb $results_dir/7_eco1-failed.odb
+  file rename -force $objects/7_eco1_spliced.odb $results_dir/7_eco1-failed.odb
   utl::error FLW 1139 "eco1_splice: the patched layout misses timing, kept as 7_eco1-failed.odb"
 }
