@@ -1054,7 +1054,7 @@ changed, and it fails if one of the layers of the [frozen] table or a base
 layer changed. The base layers are every layer other than M1 to M9 and V1
 to V8, and the pin and label layers are only reported. ``make eco1-checks``
 runs it. ECO 1 changes 5 metal and 4 via masks, M1 to M5 and V1 to V4
-(run R25). M5 and V4 change only where wires of the touched nets are
+(run R29). M5 and V4 change only where wires of the touched nets are
 removed, since the ECO routes on M2 to M4.
 
 10.7 Timing
@@ -1083,9 +1083,10 @@ Path exceptions in func, summed        914                      996
 Path exceptions in shift, summed       1,473                    1,555
 =====================================  =======================  =======================
 
-The worst setup path through a net of the ECO has +197.8 ps of slack, from
+The worst setup path through a net of the ECO has +188.6 ps of slack, from
 the held address to ``xfer_rdata[1]`` under the crossing bound. The worst
-one timed in ``clk`` alone has +212.8 ps, from ``u_sync_req`` to
-``cnt_aborted[14]``. The worst hold path through a net of the ECO has
-+66.3 ps, into ``xfer_error``. ``make eco1-checks`` runs the loop report on
+one timed in ``clk`` alone has +206.1 ps, into ``cnt_aborted[14]``. The
+worst hold path through a net of the ECO has +67.5 ps, into
+``xfer_error``. These figures are those of the splice in run R29, before
+the corner patches of section 10.4. ``make eco1-checks`` runs the loop report on
 both databases and fails if the two differ.

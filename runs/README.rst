@@ -42,4 +42,7 @@ R22  5b9a463  7         make signoff   +37.7   0       +12.7    0         0    7
 R23  21f7acd  7         ECO, stopped   --      --      --       --        --   --        59,502
 R24  fc3b92e  7         ECO 1, checks  +37.7   0       +12.7    0         29   7,365     59,502
 R25  fc90f4d  7         ECO 1, checks  +37.7   0       +12.7    0         30   7,365     59,502
+R26  113a642  7         cut off        --      --      --       --        --   --        --
+R27  f2311d1  7         failed         +37.7   0       +12.7    0         --   7,365     59,502
+R28  606a1e7  7         ECO 1, checks  +37.7   0       +12.7    0         0    7,365     59,502
 ===  =======  ========  =============  ======  ======  =======  ========  ===  ========  ======
