@@ -17,8 +17,8 @@ are straps on M9. This document describes release 2.1, which is ECO 1
 was built by run R22, the ``make signoff`` of its release inputs (commit
 5b9a463), whose final database is identical to that of the working build
 R19, and ECO 1 starts from that database. The figures of release 2.0 in this
-document come from run R22 and those of ECO 1 from run R25, unless a
-section names another run.
+document come from run R22 and those of ECO 1 from run R29, the
+``make signoff`` of release 2.1, unless a section names another run.
 
 =================  ==========================================================
 Item               Value
@@ -319,13 +319,11 @@ sees the new responses. Every other register and every port behaves as in
 release 2.0.
 
 ECO 1 uses 29 spare gates from 7 groups in the south middle of the core and
-rewires 62 nets. Its layout is not signed off, because about 30 pairs of
-convex corners on M2 and M3 lie closer than the 20 nm corner spacing, each
-between an ECO net and a wire of release 2.0 (eq_slice specification,
-section 10.4). It adds, removes, moves or resizes no cell. The LEF, the
+rewires 62 nets, and its layout is signed off as the level eq_slice_eco1
+(run R29). It adds, removes, moves or resizes no cell. The LEF, the
 pins, the outline, the supplies and the clocks are those of release 2.0,
 and the clock trees and scan chains are unchanged. Only metal and via masks
-change. ECO 1 changes the masks of M1 to M5 and V1 to V4 (run R25), and
+change. ECO 1 changes the masks of M1 to M5 and V1 to V4 (run R29), and
 every other mask, the base layers among them, is that of release 2.0.
 
 The chip must time the block with the models of release 2.1 in place of

@@ -45,4 +45,5 @@ R25  fc90f4d  7         ECO 1, checks  +37.7   0       +12.7    0         30   7
 R26  113a642  7         cut off        --      --      --       --        --   --        --
 R27  f2311d1  7         failed         +37.7   0       +12.7    0         --   7,365     59,502
 R28  606a1e7  7         ECO 1, checks  +37.7   0       +12.7    0         0    7,365     59,502
+R29  4fe0c33  7         make signoff   +37.7   0       +12.7    0         0    7,365     59,502
 ===  =======  ========  =============  ======  ======  =======  ========  ===  ========  ======

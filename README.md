@@ -31,46 +31,44 @@ patch in `eco/eco1/` that make applies to copies of the RTL, the model and
 the testbench under `build/`. The ECO script (`flow/scripts/eco1.tcl`)
 takes 29 spare gates into the 2.0 database, moves no cell, and routes the
 62 nets whose pins changed in a scratch session on M2 to M4, in which every
-other net is held (specification section 10). The ECO is signed off as its
-own level, eq_slice_eco1, with the limits of eq_slice, a [frozen] table
-whose start is the 2.0 database, and its own targets. Its build inputs are
-commit 113a642, in which only the file list of the resynthesis differs from
-commit fc90f4d (record R26).
+other net is held. A last stage extends the line ends of those routes that
+meet a held line end corner to corner, since the router keeps the corner
+spacing of M2 and M3 only between regular wires (specification section
+10.4). The ECO is signed off as its own level, eq_slice_eco1, with the
+limits of eq_slice, a [frozen] table whose start is the 2.0 database, and
+its own targets.
 
-The ECO level is not signed off. Its layout keeps about 30 pairs of convex
-corners closer than the 20 nm corner spacing of M2 and M3, each between an
-ECO net and a held 2.0 wire, because the router keeps that rule only between
-regular wires. They stand in `signoff/pending` (records R24 and R25), so
-the full sign-off of eq_slice_eco1 ends OPEN and its `--release` run fails.
-Every other check of the level passes on the development build (run R25).
+Release 2.1 rests on run R29, one `make signoff` from a clean checkout of
+commit 4fe0c33 on an empty build folder, which rebuilt the 2.0 database
+byte-identical to that of run R22, applied the ECO, and gave SIGNOFF PASS
+for eq_slice and for eq_slice_eco1, in the full and the `--release` runs,
+with every own check passing on both. Its records follow in the commits
+after 4fe0c33, which change only README.md, doc/ and runs/.
 
 The figures of release 2.0 and of ECO 1 are listed in the following table.
 
-| Figure | Release 2.0, R22 at 5b9a463 | Release 2.1, R25 (development build) |
+| Figure | Release 2.0, R22 at 5b9a463 | Release 2.1, R29 at 4fe0c33 |
 |---|---|---|
 | Function | | ABORT at 0x020, read as 0, writable while busy |
+| Sign-off | SIGNOFF PASS, full and `--release` | SIGNOFF PASS for eq_slice and eq_slice_eco1, full and `--release` |
 | Cells added, removed, moved, resized | | 0, 0, 0, 0 ([frozen] check) |
 | Spare gates used | | 29 of 434 gates, in 7 groups |
 | Nets rerouted | | 62: 29 new, 26 of 2.0, 7 tie nets |
 | Masks changed | | M1 to M5 and V1 to V4; V5 to M9 and every base layer unchanged |
+| Corner spacing, M2 and M3 | none | none: 32 line ends extended on 21 nets |
 | Equivalence | RTL against netlist | the ECO netlist against the patched RTL resynthesized |
-| Setup slack, func SS | +37.7 ps | +37.7 ps, the same path; +197.8 ps worst through an ECO net |
-| Hold slack, FF | +12.7 ps | +12.7 ps; +66.3 ps worst through an ECO net |
+| Setup slack, func SS | +37.7 ps | +37.7 ps, the same path; +188.6 ps worst through an ECO net |
+| Hold slack, FF | +12.7 ps | +12.7 ps; +67.5 ps worst through an ECO net |
 | State metric loop | +156.6 ps, 14 LVT, 5 RVT | the same report, compared by `make eco1-checks` |
 | Power at the workload | 24.37 mW | 24.37 mW |
+| Static IR drop | 14.2 mV (2.26%) | 14.2 mV (2.26%) |
 | Crossing bound of the fabric words | 415 endpoints | 456 endpoints, 41 framing registers more |
-| Coverage, lines / branches | 99.36 / 99.26% | 99.4 / 99.3% on the patched RTL |
+| Coverage, lines / branches | 99.36 / 99.26% | 99.37 / 99.27% on the patched RTL |
 | LEF | | identical to 2.0's |
-| Timing models | | within 0.3 ps of 2.0's at the AHB ports |
-| Corner spacing, M2 and M3 | none | about 30 pairs, pending |
+| Timing models | | within 0.3 ps of 2.0's at the AHB ports (run R25), within 1% of those in R29 |
 
 ## Open in 2.1
 
-- The corner spacing pairs above. Two fixes were run and neither is in the
-  flow: a 20 nm spacing rule on the ECO's nets, which the router does not
-  apply to held wires either, and releasing each held net of a pair into a
-  further routing session, which met new neighbours in each round (record
-  R24).
 - The two control mutants of the core registers and the AHB slave that
   survive on the patched RTL are the two that the proofs of `make formal`
   settle on the 2.0 RTL. The proofs were not run on the patched units.
@@ -84,6 +82,10 @@ The figures of release 2.0 and of ECO 1 are listed in the following table.
   test can tell it from the design.
 - The locked 2.0 testbench runs on the patched RTL with the patched model's
   register case, since 2.0's expects ERROR at 0x020.
+- The detailed router's checker reports an end-of-line keep-out and a
+  minimum width on M3 between two rerouted address nets (record R28), which
+  sign-off's routing and drc checks do not report. They are left as the
+  route made them.
 
 ## Release 2.0
 
