@@ -48,10 +48,11 @@ the die.
 .. include:: integration_pins.rst
 
 The sample pins lie on the west edge below the coefficient memory and the
-phase pins on the north edge just west of the keep-out. The decision pins are
-on the east edge below the survivor memories. The AHB, clock, reset and scan
-pins are on the south edge, with ``clk`` at its centre. Scan chain ``n`` uses
-``scan_in[n]`` and ``scan_out[n]``.
+phase pins on the north edge just east of the coefficient memory, about 100 um
+west of the keep-out. The decision pins are on the east edge below the
+survivor memories. The AHB, clock, reset and scan pins are on the south edge,
+with ``clk`` at its centre. Scan chain ``n`` uses ``scan_in[n]`` and
+``scan_out[n]``.
 
 Every port is timed with a BUFx2_ASAP7_75t_R driver and a 4 fF load. Input
 and output delays count from the mean clock arrival at the block's port
@@ -154,11 +155,11 @@ and a four-state simulation of each order leaves no control output unknown
 
 A reset of either domain alone is allowed. A core reset clears the data path
 and the core registers, and the memories keep their contents. Software must
-then rewrite the registers and set CTRL.run again. STATUS bit 3 tells it
-that a core reset happened, and is cleared by writing 1. While the core
-domain is in reset, and until the fabric side has seen that reset, every
-access but STATUS gets ERROR. A fabric reset alone clears the AHB slave and
-STATUS, and the data path keeps running.
+then rewrite the registers and set CTRL.run again. STATUS bit 3 tells it that
+a core reset happened, and is cleared by writing 1. From a core reset until
+the handshake that reports it has completed (STATUS.core in reset reads 0),
+every access but STATUS gets ERROR. A fabric reset alone clears the AHB slave
+and STATUS.core reset seen, and the data path keeps running.
 
 In test mode ``rst_n`` bypasses the synchronizer and acts as a synchronous
 reset of the core domain. The block then bounds the path from the pin to

@@ -157,9 +157,10 @@ step P+i, with the earlier symbol in ``dec_bits[0]`` and the later symbol in
 ---------------------
 
 Blocks leave in the order in which they opened, less the aborted ones. The
-first decision beat of a block leaves 75 cycles after its last beat, in both
-modes and independent of gaps. With back-to-back blocks the decisions of one
-block leave every 64 cycles in 50G mode and every 128 cycles in 10G mode,
+first decision beat of a block leaves 75 cycles after the cycle of its last
+beat (section 3.3), which is 76 cycles after that beat is on ``smp_*``, in
+both modes and independent of gaps. With back-to-back blocks the decisions of
+one block leave every 64 cycles in 50G mode and every 128 cycles in 10G mode,
 which is two symbols per cycle and one symbol per cycle.
 
 5 Data path
@@ -287,11 +288,10 @@ last beat has left, as above, and the flag falls at the later of the two.
 Writing CTRL with run = 1 while STATUS.busy is 0 starts a tap load. The tap
 registers are loaded from the words of the tap memory at {mode, profile} that
 hold taps 0 to T-1 in 50G mode and taps 0 to 2T-1 in 10G mode, and the load
-ends at most 16 core cycles after the write is executed. In 50G mode taps T
-to 2T-1 are not used. STATUS.taps
-is 0 from the start of a load to its end, and 1 after it. Writing run = 1
-while STATUS.busy is 1 starts no load, because the mode, profile and memories
-cannot have changed.
+ends at most 16 core cycles after the write is executed. In 50G mode taps T to
+2T-1 are not used. STATUS.taps is 0 after a core reset and from the start of a
+load to its end, and 1 after it. Writing run = 1 while STATUS.busy is 1 starts
+no load, because the mode, profile and memories cannot have changed.
 
 7 Registers
 ===========
@@ -302,9 +302,9 @@ cannot have changed.
 The slave decodes ``ahb_haddr[11:0]``. A transfer is taken when ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans[1]`` are 1. Every access is answered by exactly
 one of OKAY and ERROR. ERROR takes two cycles, the first with
-``ahb_hreadyout`` 0 and ``ahb_hresp`` 1, the second with both at 1. Read data
-is 0 when it is not driven by a read. An access gets ERROR, and has no effect,
-in each of the following cases:
+``ahb_hreadyout`` 0 and ``ahb_hresp`` 1, the second with both at 1.
+``ahb_hrdata`` is 0 in every ``hclk`` cycle but the last one of an OKAY read.
+An access gets ERROR, and has no effect, in each of the following cases:
 
 * ``ahb_hsize`` is not 2 (32 bits), or ``ahb_haddr[1:0]`` is not 0;
 * the address is not in the map of section 7.2;
@@ -317,21 +317,28 @@ in each of the following cases:
   the current value;
 * a write to PAYLOAD with a field outside 8 to 16.
 
+An ERROR for the size, the alignment, an unmapped address or a core reset
+that the fabric side already sees has no wait state before its two cycles.
+The others follow the crossing. The busy rules use the core's busy flag in
+the core cycle in which the access takes effect, which STATUS.busy shows up
+to three ``hclk`` cycles later.
+
 A write to CTRL while busy with the current mode and profile updates run and
 gets OKAY. ABORT has no busy rule and can be written while STATUS.busy is 1.
-Registers can be read at any time that the core is out of reset, and ABORT
-reads as 0. STATUS can be read and written at any time. Accesses are
-executed one at a time, in order, so two accesses to one address take effect
-in the order issued.
+Registers can be read at any time but from a core reset until its handshake
+has completed, and ABORT reads as 0. STATUS can be read and written at any
+time. Accesses are executed one at a time, in order, so two accesses to one
+address take effect in the order issued.
 
-Accesses other than to STATUS take several ``hclk`` cycles of wait states,
-because each one crosses to the core domain and back.
+An access that goes to the core takes several ``hclk`` cycles of wait
+states, because it crosses to the core domain and back.
 
 7.2 Map
 -------
 
 The register map is given in the following table. Reset values are those
-after a core reset, except for STATUS, which the fabric reset clears.
+after a core reset, except for STATUS, whose bit 3 the fabric reset clears
+and whose bits 0 to 2 show the core's state.
 
 =============  ===========  ====  ==============================================
 Address        Name         Type  Contents
@@ -459,25 +466,25 @@ fabric reset.
 ----------------------
 
 ``hresetn`` is released on a rising edge of ``hclk``, as AHB requires of
-HRESETn, and is sampled synchronously. It clears the AHB slave and STATUS,
-and the data path keeps running. The first transfer after ``hresetn`` rises is
-taken. An access to the core that is in progress when ``hresetn`` is asserted
-is completed on the handshake and its result is discarded. It may or may not
-take effect, and no other register changes. A transfer whose address or
-data phase meets ``hresetn`` is not started and has no effect. A transfer
-after the reset waits until that handshake has finished, then proceeds
-normally.
+HRESETn, and is sampled synchronously. It clears the AHB slave and STATUS.core
+reset seen, and the data path keeps running. The first transfer after
+``hresetn`` rises is taken. An access to the core that is in progress when
+``hresetn`` is asserted is completed on the handshake and its result is
+discarded. It may or may not take effect, and no other register changes. A
+transfer whose address phase, or the first ``hclk`` edge of whose data phase,
+meets ``hresetn`` is not started and has no effect. A transfer after the reset
+waits until that handshake has finished, then proceeds normally.
 
 A core reset whose flag the core has not yet seen acknowledged when
 ``hresetn`` is asserted, or that falls inside a fabric reset, is handshaked
 again after the fabric reset. The fabric side then sees it, so STATUS.core
 reset seen reads 1 and accesses get ERROR until the handshake completes. A
-core reset that the core had already seen acknowledged was reported before
-the fabric reset, and the fabric reset clears that report with STATUS. The
-synchronizers blur this line by up to two ``hclk`` cycles on either side of
-the edge that first samples ``hresetn`` low. A handshake that completes in
-that window may or may not be reported again, and while it is, accesses get
-ERROR as in section 7.1.
+core reset that the core had already seen acknowledged was reported before the
+fabric reset, and the fabric reset clears that report in STATUS.core reset
+seen. The synchronizers blur this line by up to two ``hclk`` cycles on either
+side of the edge that first samples ``hresetn`` low. A handshake that
+completes in that window may or may not be reported again, and while it is,
+accesses get ERROR as in section 7.1.
 
 8.4 Power-up
 ------------
@@ -493,6 +500,8 @@ times as fast as ``hclk`` whenever either reset can be asserted, which the
 1.0 GHz and 250 MHz clocks meet with a ratio of 4, and the 800 MHz grade
 of releases 1.0 and 1.1 with a ratio of 3.2. A slower core clock, a
 bypassed core PLL for example, must be held with both domains in reset.
+``hclk`` may stop and restart at any time, also during an access, and the
+core domain runs on.
 
 8.6 Test mode
 -------------

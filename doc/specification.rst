@@ -93,21 +93,21 @@ traceback      step 63 to first decision beat    60
 =============  ================================  ======
 
 In 10G mode the branch metrics of a step follow the second FFE output of the
-pair. The first decision beat of a block leaves 75 cycles after its last
-beat in both modes, as measured by the testbench. The traceback starts its
-reads P - 6 cycles after step 63, so that the read of step P, and with it the
-first decision, falls at the same cycle for every P.
+pair. The first decision beat of a block leaves 75 cycles after the cycle of
+its last beat in both modes (eq_slice interface, section 4.2). The traceback
+starts its reads P - 6 cycles after step 63, so that the read of step P, and
+with it the first decision, falls at the same cycle for every P.
 
 The mode bit, the level table, BM_SHIFT and PAYLOAD change only while the
-slice is stopped, that is while STATUS.busy is 0. A write that would change
-one of them while busy gets ERROR and has no effect, and a PAYLOAD write
-outside 8 to 16 gets ERROR too. The units therefore take them in registered
-form. The core registers hold the levels, the shift and P of the current
-mode in registers that load every cycle, and the branch metric unit and the
-FFE's data path each hold a copy of the mode bit. Each of these follows a
-register write one cycle later and equals its reset value one cycle into a
-core reset. The source of the mode bit in each unit is shown in the
-following table.
+slice is stopped, that is while STATUS.busy is 0. A write to the level table,
+BM_SHIFT or PAYLOAD while busy, or to CTRL with another mode or profile, gets
+ERROR and has no effect, and a PAYLOAD write outside 8 to 16 gets ERROR too.
+The units therefore take them in registered form. The core registers hold the
+levels, the shift and P of the current mode in registers that load every
+cycle, and the branch metric unit and the FFE's data path each hold a copy of
+the mode bit. Each of these follows a register write one cycle later and
+equals its reset value one cycle into a core reset. The source of the mode bit
+in each unit is shown in the following table.
 
 =============  ===============================================================
 Unit           Mode bit and selected settings
@@ -129,8 +129,8 @@ the cycle after the write of run.
 2.2 Configuration access
 ------------------------
 
-An AHB access to a core register takes five ``hclk`` cycles in its data
-phase, and one to the memories six, because each crosses to the core domain
+An AHB access to a core register takes five ``hclk`` cycles in its data phase,
+and one to the memories five or six, because each crosses to the core domain
 and back. STATUS answers with no wait state, and an error decided on the
 fabric side takes the two cycles of the ERROR response. STATUS.busy falls four
 ``clk`` cycles after the last decision beat. The tap load takes T + 1 = 8

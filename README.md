@@ -76,10 +76,13 @@ The figures of release 2.0 and of ECO 1 are listed in the following table.
   caught. The strobe without its refusal term is the same logic, since the
   core never refuses ABORT, and a Yosys equivalence run of the core
   registers against it found no difference. A fabric decode of ABORT that
-  reads only address bits 5 to 2 survives: the other holes that it maps
-  still get ERROR, from the core after a transfer instead of at once, and
-  the interface does not fix the number of wait states of an ERROR, so no
-  test can tell it from the design.
+  reads only address bits 5 to 2 survives. The other unmapped addresses that
+  it passes to the core get their ERROR after the crossing instead of at
+  once, and the testbench does not count the wait states of an ERROR.
+- The testbench does not check three statements of the interface: the
+  ERROR without wait states of section 7.1, `ahb_hrdata` at 0 in wait states
+  and ERROR cycles (it is checked in idle cycles only), and a stopped `hclk`
+  (section 8.5). No test of them has been added.
 - The locked 2.0 testbench runs on the patched RTL with the patched model's
   register case, since 2.0's expects ERROR at 0x020.
 - The detailed router's checker reports an end-of-line keep-out and a
